@@ -32,6 +32,61 @@ if {[info exists partition_masters]} {
   balance_partition_clocks
 }
 
+# Clock the registers behind each listed gate no earlier than the level's
+# mean, with buffers between the gate and its subtree. Their inputs come
+# late from a pin, and a gate's subtree otherwise arrives early.
+proc delay_gated_clocks {gates} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  foreach gate $gates {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+      error "cts: no clock gate $gate"
+    }
+    set output [$inst findITerm GCLK]
+    set loads {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[regexp {^S?DFF|^SDF} [[$load getMaster] getName]]} {
+          lappend loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        } elseif {[regexp {^(BUF|INV|CKINV)} [[$load getMaster] getName]]} {
+          lappend nets [[$load findITerm Y] getNet]
+        }
+      }
+    }
+    step "[llength $loads] registers behind $gate"
+    lassign [$output getAvgXY] found x y
+    for {set index 0} {$index < 8} {incr index} {
+      estimate_parasitics -placement
+      set level_mean [lindex [arrival_spread [flop_clock_pins]] 1]
+      set gated_mean [lindex [arrival_spread $loads] 1]
+      step [format "%s registers at %.1f ps, level mean %.1f ps" $gate $gated_mean $level_mean]
+      if {$gated_mean >= $level_mean - 5.0} break
+      set buffer [odb::dbInst_create $block $master "clkbuf_gate_delay_${index}_[$inst getId]"]
+      $buffer setLocation [expr {$x + ($index + 1) * [$master getWidth]}] $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clk_gate_delay_${index}_[$inst getId]"]
+      $net setSigType CLOCK
+      set feed [$output getNet]
+      $output disconnect
+      [$buffer findITerm Y] connect $feed
+      [$buffer findITerm A] connect $net
+      $output connect $net
+    }
+  }
+}
+if {[info exists late_clock_gates]} {
+  delay_gated_clocks $late_clock_gates
+  detailed_placement
+  estimate_parasitics -placement
+  read_constraints
+}
+
 # Hang the register files on the tree, ahead of the flops, and measure the
 # port budgets again
 hang_macro_clocks $macro_clocks $macro_clock_advance

@@ -21,10 +21,15 @@ step "die $die_width x $die_height um"
 
 # Shader buses on the north edge, bit i of both buses side by side. The
 # router's res_ready comes from the top logic, so it stands on the south edge.
+# regw_ready fans out to every regw register along the row, so it and
+# regw_valid stand in the middle of it.
+set data_pins [interleave [bus_bits regw_data] [bus_bits res_data]]
+set middle [expr {[llength $data_pins] / 2}]
 set shader_pins [concat \
-  [bus_bits regw_valid] [bus_bits regw_ready] [bus_bits regw_tag] [bus_bits regw_mask] [bus_bits regw_context] \
+  [bus_bits regw_tag] [bus_bits regw_mask] [bus_bits regw_context] \
   [bus_bits res_valid] [bus_bits res_tag] [bus_bits res_mask] \
-  [interleave [bus_bits regw_data] [bus_bits res_data]]]
+  [lrange $data_pins 0 [expr {$middle - 1}]] [bus_bits regw_valid] [bus_bits regw_ready] \
+  [lrange $data_pins $middle end]]
 set last [place_pin_row $shader_pins north M5 $north_pins_from $north_pin_pitch]
 step "[llength $shader_pins] shader pins on the north edge, x $north_pins_from to $last"
 

@@ -10,3 +10,7 @@ set power_pin_layer M6
 
 # Global placement target density
 set place_density 0.62
+
+# Clock gates whose registers capture the shader's late regw_ready. The
+# tree clocks them about 40 ps early, and the cts stage delays them.
+set late_clock_gates {u_queue.u_out_clock_gate.u_icg}

@@ -70,6 +70,20 @@ foreach cell $dont_use {
 foreach lib [concat $libs [list $macro_lib]] {
   read_liberty -lib $lib
 }
+# Modules that keep their boundary through logic mapping, so that the
+# mapper cannot merge a late input into the logic around them. They are
+# read first, and the level instantiates them as cells of their own.
+set kept_modules {sru_router_hold_select}
+foreach module $kept_modules {
+  set source [lsearch -inline -glob $files */$module.sv]
+  if {$source eq ""} {
+    continue
+  }
+  set files [lsearch -all -inline -not -exact $files $source]
+  read_slang --top $module --ignore-assertions $source
+  setattr -mod -set keep_hierarchy 1 $module
+  puts "synth: kept $module whole"
+}
 set slang_args [list --top $level --threads 4 --ignore-assertions --no-implicit-memories]
 foreach box $boxes {
   lappend slang_args --blackboxed-module $box
@@ -114,6 +128,10 @@ puts $handle "set_load 3.898"
 close $handle
 abc -D $period -constr $constraints {*}$lib_args {*}$dont_use_args
 setundef -zero
+
+# Kept modules are mapped now: flatten them into the level
+setattr -mod -unset keep_hierarchy
+flatten
 puts "synth: mapped for $period ps"
 
 # Tie constants and buffer feed-throughs

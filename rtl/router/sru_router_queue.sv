@@ -40,6 +40,8 @@ module sru_router_queue #(
   logic [POINTER_WIDTH:0]   fill_moving;
   logic [WIDTH-1:0]         out_next;
   logic [WIDTH-1:0]         out_stalled;
+  logic [WIDTH-1:0]         out_selected;
+  logic                     out_ready_n;
   logic                     out_clk;
   logic [DEPTH-1:0]         entry_write;
   logic [WIDTH-1:0]         entry [DEPTH];
@@ -153,8 +155,20 @@ module sru_router_queue #(
     .gated_clk (out_clk)
   );
 
+  assign out_ready_n = !out_ready;
+
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_hold
+    sru_router_hold_select u_hold_select (
+      .select   (out_ready),
+      .select_n (out_ready_n),
+      .take     (out_next[bit_index]),
+      .hold     (out_stalled[bit_index]),
+      .out      (out_selected[bit_index])
+    );
+  end
+
   always_ff @(posedge out_clk) begin
-    out_data <= out_ready ? out_next : out_stalled;
+    out_data <= out_selected;
   end
 
 `ifndef SYNTHESIS
