@@ -57,6 +57,8 @@ test-checks: build/sru_slice/base/3_place_detail.odb
 	$(MAKE) check-gates-bad
 	$(MAKE) check-four-state
 	$(MAKE) check-four-state-bad
+	$(MAKE) check-test-pins
+	$(MAKE) check-test-pins-bad
 	$(MAKE) check-scan-shift LEVEL=sru_slice
 	$(MAKE) check-scan-shift-bad
 	$(MAKE) check-utilization LEVEL=sru_slice STAGE=3_place_detail
@@ -76,12 +78,13 @@ check-gates-bad: build/sru_slice/base/3_place_global.odb
 FOUR_STATE_BUILD := build/four_state
 FOUR_STATE_RTL := rtl/sru_pkg.sv $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv rtl/router/*.sv rtl/top/*.sv)) \
   macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv
+FOUR_STATE_TB := tb/sru_test_pin_check.sv tests/four_state/sru_four_state_tb.sv
 
 .PHONY: check-four-state check-four-state-bad
-$(FOUR_STATE_BUILD)/sru_four_state.vvp: $(FOUR_STATE_RTL) tests/four_state/sru_four_state_tb.sv
+$(FOUR_STATE_BUILD)/sru_four_state.vvp: $(FOUR_STATE_RTL) $(FOUR_STATE_TB)
 	@mkdir -p $(@D)
 	@echo "four_state: compiling with Icarus"
-	@iverilog -g2012 -o $@ -s sru_four_state_tb $(FOUR_STATE_RTL) tests/four_state/sru_four_state_tb.sv > $(@D)/compile.log 2>&1 \
+	@iverilog -g2012 -o $@ -s sru_four_state_tb $(FOUR_STATE_RTL) $(FOUR_STATE_TB) > $(@D)/compile.log 2>&1 \
 	  || { tail -n 20 $(@D)/compile.log; exit 1; }
 
 check-four-state: $(FOUR_STATE_BUILD)/sru_four_state.vvp
@@ -91,6 +94,36 @@ check-four-state: $(FOUR_STATE_BUILD)/sru_four_state.vvp
 check-four-state-bad: $(FOUR_STATE_BUILD)/sru_four_state.vvp
 	@vvp -n $< +skip_apb_reset | tee $(FOUR_STATE_BUILD)/run_bad.log | grep "^four_state" | head -4
 	@grep -q "^four_state: FAIL" $(FOUR_STATE_BUILD)/run_bad.log && echo "four_state: the check fails without the APB reset, as it should"
+
+# Test pin protocol check on its own, with the clocks stopped around a change of scan_en
+TEST_PINS_BUILD := $(BUILD)/test_pins
+TEST_PINS_SOURCES := tb/sru_test_pin_check.sv tests/cases/test_pins_bad/test_pins_tb.sv
+
+.PHONY: check-test-pins check-test-pins-bad
+$(TEST_PINS_BUILD)/test_pins.vvp: $(TEST_PINS_SOURCES)
+	@mkdir -p $(@D)
+	@echo "test_pins: compiling with Icarus"
+	@iverilog -g2012 -o $@ -s test_pins_tb $(TEST_PINS_SOURCES) > $(@D)/compile.log 2>&1 \
+	  || { tail -n 20 $(@D)/compile.log; exit 1; }
+
+check-test-pins: $(TEST_PINS_BUILD)/test_pins.vvp
+	@vvp -n $< +lead_ns=12 | tee $(TEST_PINS_BUILD)/run.log | grep "^test_pins\|ERROR"
+	@grep -q "^test_pins: PASS" $(TEST_PINS_BUILD)/run.log && ! grep -q "ERROR" $(TEST_PINS_BUILD)/run.log \
+	  || { echo "test_pins: the check did not pass a change 12 ns before an edge"; exit 1; }
+	@echo "test_pins: the check passes a change 12 ns before an edge"
+
+check-test-pins-bad: $(TEST_PINS_BUILD)/test_pins.vvp
+	@vvp -n $< +lead_ns=2 | tee $(TEST_PINS_BUILD)/run_bad.log | grep "^test_pins\|ERROR"
+	@grep -q "^test_pins: FAIL" $(TEST_PINS_BUILD)/run_bad.log \
+	  && grep -q "ERROR: .*scan_en changed 2.000 ns before a rising edge of clk" $(TEST_PINS_BUILD)/run_bad.log \
+	  || { echo "test_pins: the check missed a change 2 ns before an edge"; exit 1; }
+	@echo "test_pins: the check fails on a change 2 ns before an edge, as it should"
+	@vvp -n $< +lead_ns=12 +unknown > $(TEST_PINS_BUILD)/run_unknown.log; \
+	  grep "^test_pins\|ERROR" $(TEST_PINS_BUILD)/run_unknown.log | head -4
+	@grep -q "^test_pins: FAIL" $(TEST_PINS_BUILD)/run_unknown.log \
+	  && grep -q "ERROR: .*test_mode is x at a rising edge" $(TEST_PINS_BUILD)/run_unknown.log \
+	  || { echo "test_pins: the check missed test_mode unknown after reset"; exit 1; }
+	@echo "test_pins: the check fails on test_mode unknown after reset, as it should"
 
 # Rebuild every level to GDS, then run sign-off and the project's own
 # checks on it. Every step runs even when one before it fails, and the

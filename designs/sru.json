@@ -35,6 +35,7 @@
   "bench": {
     "top": "sru_tb",
     "files": [
+      "tb/sru_test_pin_check.sv",
       "tb/sru_tb.sv"
     ],
     "inc": [

@@ -23,6 +23,7 @@
     "files": [
       "rtl/slice/*.sv",
       "rtl/top/*.sv",
+      "tb/sru_test_pin_check.sv",
       "tb/sru_tb.sv"
     ],
     "inc": [

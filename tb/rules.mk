@@ -6,7 +6,7 @@ TB_PERIOD_NS ?= 0.943
 
 TB_RTL := rtl/sru_pkg.sv $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv) \
           $(wildcard rtl/router/*.sv) $(wildcard rtl/top/*.sv) macros/fakeregfile_128x64.sv
-TB_SOURCES := tb/sru_tb.sv $(wildcard tb/sru_tb_*.svh)
+TB_SOURCES := tb/sru_tb.sv tb/sru_test_pin_check.sv $(wildcard tb/sru_tb_*.svh)
 # Kit cell views for these runs only, since sign-off brings its own
 TB_CELLS := tb/cells/ICGx1_ASAP7_75t_L.sv
 TB_PROGRAM := $(TB_BUILD)/obj/Vsru_tb
@@ -35,7 +35,7 @@ $(TB_PROGRAM): $(TB_RTL) $(TB_SOURCES) $(TB_CELLS) tb/rules.mk
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  --x-initial unique --x-assign unique \
 	  --top-module sru_tb -Itb --Mdir $(TB_BUILD)/obj -o Vsru_tb \
-	  $(TB_RTL) $(TB_CELLS) tb/sru_tb.sv > $(TB_BUILD)/build.log 2>&1 \
+	  $(TB_RTL) $(TB_CELLS) tb/sru_test_pin_check.sv tb/sru_tb.sv > $(TB_BUILD)/build.log 2>&1 \
 	  || { tail -n 40 $(TB_BUILD)/build.log; echo "sim: build failed, see $(TB_BUILD)/build.log"; exit 1; }
 
 sim: $(TB_PROGRAM)

@@ -146,6 +146,15 @@ module sru_tb;
     .scan_out       (scan_out)
   );
 
+  // Test pin protocol
+  sru_test_pin_check test_pins (
+    .clk       (clk),
+    .apb_pclk  (apb_pclk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
   `include "sru_tb_random.svh"
   `include "sru_tb_model.svh"
   `include "sru_tb_drivers.svh"

@@ -288,6 +288,10 @@
 
   task automatic finish_run();
     finishing = 1'b1;
+    if (test_pins.violations != 0) begin
+      fail($sformatf("%0d test pin violations (scan_en or test_mode unknown, or changed less than 10 ns before a rising clock edge)",
+                     test_pins.violations));
+    end
     $display("sru_tb: %0d regw transfers checked, %0d results, %0d store words, %0d free-latency checks, %0d reissue checks, %0d APB accesses, at most %0d quads held",
              checked_transfers, checked_results, checked_store_words, free_latency_checked, reissue_checked, apb_completed, held_max);
     $display("FIGURE cycles %0d", now);

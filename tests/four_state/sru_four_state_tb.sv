@@ -38,6 +38,8 @@ module sru_four_state_tb;
   logic [31:0] apb_prdata;
   logic apb_pready;
   logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
   logic [SCAN_CHAINS-1:0] scan_out;
 
   integer errors = 0;
@@ -63,7 +65,12 @@ module sru_four_state_tb;
     .apb_penable (apb_penable), .apb_pwrite (apb_pwrite), .apb_paddr (apb_paddr),
     .apb_pwdata (apb_pwdata), .apb_prdata (apb_prdata), .apb_pready (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .scan_en (1'b0), .test_mode (1'b0), .scan_in ('0), .scan_out (scan_out)
+    .scan_en (scan_en), .test_mode (test_mode), .scan_in ('0), .scan_out (scan_out)
+  );
+
+  // Test pin protocol
+  sru_test_pin_check test_pins (
+    .clk (clk), .apb_pclk (apb_pclk), .rst_n (rst_n), .scan_en (scan_en), .test_mode (test_mode)
   );
 
   always #0.4715 clk = ~clk;
@@ -125,7 +132,9 @@ module sru_four_state_tb;
       end
     end
 
-    if (errors != 0 || checked < 200) begin
+    if (test_pins.violations != 0) begin
+      $display("four_state: FAIL, %0d test pin violations", test_pins.violations);
+    end else if (errors != 0 || checked < 200) begin
       $display("four_state: FAIL, %0d of %0d checks saw an unknown control output", errors, checked);
     end else begin
       $display("four_state: PASS, %0d checks, no unknown control output after reset", checked);

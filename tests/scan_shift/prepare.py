@@ -226,9 +226,7 @@ def main():
     for name, (direction, port_width) in ports.items():
         if name in clocks:
             value = "clock"
-        elif name in ("scan_en", "test_mode"):
-            value = "1'b1"
-        elif name in ("scan_in", "scan_out"):
+        elif name in ("scan_en", "test_mode", "scan_in", "scan_out"):
             value = name
         elif direction == "input" and RESET.search(name):
             value = "1'b1" if port_width == 1 else "'1"

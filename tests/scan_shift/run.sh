@@ -60,7 +60,7 @@ python3 tests/scan_shift/prepare.py --level "$level" --netlist "$out/netlist.v" 
 # Compile with Icarus
 echo "scan_shift: $level: compiling with Icarus"
 iverilog -g2012 -o "$out/scan_shift.vvp" -s scan_shift_tb -I "$out" \
-  tests/scan_shift/scan_shift_tb.sv "$out/flops.v" "$out/netlist_sim.v" $stubs \
+  tests/scan_shift/scan_shift_tb.sv tb/sru_test_pin_check.sv "$out/flops.v" "$out/netlist_sim.v" $stubs \
   macros/fakeregfile_128x64.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
   "$kit"/asap7sc7p5t_*.v "$kit/empty.v" > "$out/compile.log" 2>&1 \
   || { grep -v "sorry: ifnone" "$out/compile.log" | tail -n 20; echo "scan_shift: $level: compile failed"; exit 1; }

@@ -9,6 +9,8 @@ module scan_shift_tb;
   localparam real PERIOD = 0.943;
 
   logic clock = 1'b0;
+  logic scan_en = 1'b1;
+  logic test_mode = 1'b1;
   logic [SCAN_WIDTH-1:0] scan_in = '0;
   wire  [SCAN_WIDTH-1:0] scan_out;
 
@@ -20,6 +22,15 @@ module scan_shift_tb;
   int failures = 0;
 
   `include "scan_shift_dut.svh"
+
+  // Check the test pins. Every chain clock runs on clock, and no reset is applied.
+  sru_test_pin_check test_pins (
+    .clk       (clock),
+    .apb_pclk  (1'b0),
+    .rst_n     (1'b1),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
 
   always #(PERIOD / 2) clock = ~clock;
 
@@ -117,10 +128,14 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       check(chain);
     end
-    if (failures == 0) begin
+    if (failures == 0 && test_pins.violations == 0) begin
       $display("scan_shift: PASS, %0d chains, %0d cycles", CHAINS, CYCLES);
-    end else begin
+    end
+    if (failures != 0) begin
       $display("scan_shift: FAIL, %0d of %0d chains", failures, CHAINS);
+    end
+    if (test_pins.violations != 0) begin
+      $display("scan_shift: FAIL, %0d test pin violations", test_pins.violations);
     end
     $finish;
   end
