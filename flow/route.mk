@@ -22,7 +22,7 @@ $$(OUT_$(1))/4_cts.odb: $$(OUT_$(1))/4_cts.md5
 	$$(call run_stage,$(1),flow/backend/cts.tcl,$$(OUT_$(1)),4_cts)
 	@test -s $$@
 
-$$(OUT_$(1))/5_route_global.md5: $$(OUT_$(1))/4_cts.odb flow/backend/route_global.tcl $$(BACKEND_$(1)) FORCE
+$$(OUT_$(1))/5_route_global.md5: $$(OUT_$(1))/4_cts.odb flow/backend/route_global.tcl $$(ROUTE_GLOBAL_$(1)) $$(BACKEND_$(1)) FORCE
 	$$(write_stamp)
 
 $$(OUT_$(1))/5_route_global.odb: $$(OUT_$(1))/5_route_global.md5
@@ -82,4 +82,5 @@ OUT_sru := $(BUILD)/sru/$(VARIANT)
 SETTINGS_sru := flow/sru/setup.tcl flow/sru/$(VARIANT).tcl
 EXTRA_LEFS_sru = $(SRU_SLICE_VIEWS)/sru_slice.lef $(SRU_ROUTER_VIEWS)/sru_router.lef
 EXTRA_GDS_sru = $(BUILD)/sru_slice/$(VARIANT)/final.gds $(BUILD)/sru_router/$(VARIANT)/final.gds
+ROUTE_GLOBAL_sru := flow/sru/crossings.tcl
 $(eval $(call backend_rules,sru))

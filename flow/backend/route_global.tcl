@@ -25,6 +25,12 @@ if {$level eq "sru_slice"} {
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
 }
+
+# Hold the top's wires across a slice out of global routing
+if {$level eq "sru"} {
+  source flow/sru/crossings.tcl
+  set crossing [hold_crossing_nets]
+}
 tee -file $out_dir/reports/5_route_global_congestion.rpt [list global_route -allow_congestion -congestion_iterations 30 -verbose \
   -congestion_report_file $out_dir/reports/5_route_global_congestion.xml]
 step "routed, overflow [route_overflow $out_dir/reports/5_route_global_congestion.rpt]"
@@ -50,6 +56,10 @@ tee -file $out_dir/reports/5_route_global_congestion.rpt -append [list global_ro
   -congestion_report_file $out_dir/reports/5_route_global_congestion_final.xml]
 step "timing repaired"
 
+# Guide the held wires along their columns
+if {$level eq "sru"} {
+  guide_crossing_nets $crossing
+}
 check_placement -verbose
 global_connect
 gate_supplies
