@@ -124,18 +124,20 @@ proc report_partition_offsets {} {
   }
 }
 
-# Put buffers in front of a partition's clock pin, one at a time, until its
-# registers are clocked with the top's own
+# Put buffers in front of a partition's clock pin, one at a time, while its
+# registers stay no later than the top's own. A partition clocked late at
+# the slow corner is later still at the fast one, and its inputs that come
+# straight from the block's pins have no cell at the top to mend hold.
 proc delay_partition_clock {name target} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set stage 0.0
+  set stage 25.0
   for {set index 0} {$index < 12} {incr index} {
     set total [lindex [dict get [partition_arrivals] $name] 2]
-    if {$target - $total <= $stage / 2.0 || $target - $total < 5.0} break
+    if {$target - $total < $stage} break
     set buffer [odb::dbInst_create $block $master "clkbuf_${name}_delay_$index"]
     $buffer setLocation [expr {$x - ($index + 1) * [$master getWidth]}] [expr {$y - [$master getHeight]}]
     $buffer setPlacementStatus PLACED
