@@ -302,18 +302,26 @@ Base revision as built
 
 The base die is 462.0 x 96.0 um (44,352 um2). Utilization is counted as in
 the floorplan rule, from the scan-inserted netlist at the floorplan stage
-(``make check-utilization``, on the databases of commit b16c6f6).
+(``make check-utilization``; the slice on the databases of commit b16c6f6,
+the router on those of commit 766a13c).
 
 =============== ================ ============ ============= ============
 level           die (um)         core (um2)   cells (um2)   utilization
 =============== ================ ============ ============= ============
 ``sru_slice``   126.0 x 43.2     5,079        1,415 + 1,124 50.0%
-``sru_router``  187.9 x 50.22    8,727        4,481         51.3%
+``sru_router``  187.9 x 50.22    8,727        4,538         52.0%
 =============== ================ ============ ============= ============
 
 The slice's cell area includes its four register files (1,124 um2). The
-router's cells grew by 121 um2 with the queue changes that followed its
-first clock tree, after its outline had been fitted to 50%.
+router's cells grew by 178 um2 with the queue and output-select changes
+that followed its first clock tree, after its outline had been fitted to
+50%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 766a13c. A later change needs a reason from a
+report, a review finding or a failing test, and its record names it.
 
 Second revision
 ---------------

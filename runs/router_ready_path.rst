@@ -89,3 +89,67 @@ The output registers now also feed the held-word select, so the placer no
 longer keeps them at their north pins, and a register drives 34 fF with a
 446 ps transition that global-route repair left in place. Detailed routing
 was not started in this pass.
+
+Kept select and port registers
+------------------------------
+
+Run: ``make build/sru_router/base/final.gds`` at commit 766a13c, 8 threads.
+
+Three changes went in together:
+
+1. The output registers' hold select is a module of its own
+   (``sru_router_hold_select``), which synthesis maps on its own and then
+   flattens. Each bit is one AO22 driven by ``regw_ready`` and its
+   complement, so the mapper can no longer merge ``regw_ready`` with the
+   loaded flag. The netlist grew from 24,573 to 25,308 cells, and the
+   slice's netlist is unchanged.
+2. Before global placement, every port register (a flop whose D or Q is
+   on a pin's net, or behind one buffer or inverter on it) is packed into
+   the free sites nearest its pin and held there while the rest is placed.
+   1,629 registers moved, the farthest 5.97 um from its pin.
+   ``regw_ready`` and ``regw_valid`` moved to the middle of the north row.
+3. The tree stage delays the subtree behind the output registers' clock
+   gate until those 566 registers reach the level's mean arrival (278.8 to
+   293.1 ps on placement parasitics).
+
+The first try of change 2 alone, with ``regw_ready`` at the west end of the
+row, built a chain of seven buffers along the 106 um row (-59.5 ps after
+the tree).
+
+================================ ============ ============ =========== =============
+stage                            setup WNS    setup TNS    hold (FF)   hold buffers
+================================ ============ ============ =========== =============
+tree, before (c680565)           -54.5 ps     -21,090.9 ps +9.0 ps     6,309
+tree, now                        -18.4 ps     -3,570.9 ps  +9.4 ps     6,268
+global route, before (b7044e9)   -204.3 ps                 n/a         7,639
+global route, now                -108.9 ps    -16,126.8 ps -23.2 ps    8,313
+================================ ============ ============ =========== =============
+
+Global routing reached 0 overflow after 17 extra iterations. The output
+registers now stay at their pins (``regw_data`` paths are no longer among
+the worst), and the worst paths at global route are of three other kinds:
+
+.. code-block:: text
+
+   Startpoint: read_data[129]_reg (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: scan_out[0] (output port clocked by clk)
+        2   33.6  441.9  191.2  548.3 ^ read_data[129]_reg/QN (SDFHx1_ASAP7_75t_L)
+                               -108.9   slack (VIOLATED)
+   Startpoint: res_valid (input port clocked by clk)
+   Endpoint: u_result_clock_gate.u_icg
+                         148.5 1091.5   clock network delay (propagated)
+                                -82.4   slack (VIOLATED)
+   Startpoint: regw_ready (input port clocked by clk)
+   Endpoint: regw_quad[44]_reg (rising edge-triggered flip-flop clocked by clk)
+                                -57.1   slack (VIOLATED)
+
+The last flop of each chain, chosen by the tree stage's restitch, drives
+its ``scan_out`` pin across the router with no buffer after the hold
+repair, and the port keeps its 613 ps functional budget. The result
+register's clock gate is clocked 180 ps before the flops' mean, as in the
+first tree. ``regw_ready`` still reaches its 566 loads through a buffer
+chain built by placement's design repair, and the gated registers came out
+55 ps early again on global-route parasitics. Setup repair at this stage
+works on the worst endpoint only (``repair_tns`` 0 for the router). Detailed
+routing was started from this database so that the first pass completes,
+and these paths are the next work.

@@ -87,3 +87,40 @@ Over the partitions the top has only M7, and its own region packs the quad
 table, the queue and the intake at high density, so the congestion map and
 the layer plan of the top are the next work. Its timing repair on these
 parasitics was still running when this pass ended.
+
+Global route over the partitions
+--------------------------------
+
+The 49,986 overflowed edges of that pass all belonged to the north slices'
+tile ports (``tile0_*`` and ``tile2_*``, 520 nets), which run from the south
+edge of ``u_slice0`` and ``u_slice2`` over their south neighbours to the
+block's south pins. Their straight path is on M7. The global router's
+resource table gave M7 about a third of what the die holds:
+
+.. code-block:: text
+
+   Layer     Direction    Resources     Resources    Reduction (%)
+   M6         Horizontal     362159        248927          31.27%
+   M7         Vertical       294035        199413          32.18%
+
+Four short global routes of the tree-stage database, with no congestion
+iterations, found the cause:
+
+====================================================== ================ =========
+case                                                   M7 resources     overflow
+====================================================== ================ =========
+as built, M7 the top layer                             294,035          49,157
+M7 straps taken out                                    309,528          49,019
+partitions taken out                                   950,626          n/a
+M8 added as a layer with no capacity                   546,313          11,426
+tile nets of the north slices held out, 10 iterations  199,413 (used 1%) 172
+====================================================== ================ =========
+
+Over a partition every layer up to M6 is blocked, and the global router
+then takes M7 there as unreachable from both sides and gives it no
+capacity. The detailed router has no such rule, and the wires are legal.
+The global-route stage of the top now holds these nets out of global
+routing (``flow/sru/crossings.tcl``), and then gives each its own guides: a
+stack from M5 to M7 over each of its two pins, one gcell either side of
+their columns, and an M7 column between them. Every other net routes as
+before.
