@@ -51,3 +51,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and are stitched after global placement"
+
+# Clock-domain crossings between clk and apb_pclk, and the two resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.access_request_reg", "u_control.control_request_reg", "u_control.access_acknowledge_reg", "u_control.control_acknowledge_reg"]
+reason = "toggle requests and acknowledges of the APB handshake, each through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released through the APB domain's reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.access_word[*]_reg", "u_control.access_write_data[*]_reg", "u_control.access_write_reg"]
+reason = "APB access held from the toggled request until its acknowledge; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.control_value_reg"]
+reason = "control word held from the toggled request until its acknowledge; the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.held_word[*]_reg", "u_control.held_error_reg"]
+reason = "status word held by the core until the APB side has taken it on the synchronized acknowledge"
