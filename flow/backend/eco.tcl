@@ -91,16 +91,10 @@ if {$open} {
   file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
 }
 
-# Stop rather than pass on a database that the ECO's routing made worse
+# Count the routing violations against the routed database's
 lassign [route_violations $out_dir/reports/5_eco_drc.rpt] count kinds
 step "$count routing violations: $kinds"
 set before [lindex [route_violations $out_dir/reports/5_route_drc.rpt] 0]
-if {$count > $before} {
-  error "eco: detailed routing left $count violations, against $before before the ECO"
-}
-
-# Keep the routed database itself when nothing changed, because the
-# extraction above drops the router's patches from the one in memory
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -109,16 +103,36 @@ foreach inst [$block getInsts] {
   }
 }
 step "$changed cells added or resized"
-if {$changed || $open} {
+
+# Keep the routed database itself when nothing changed, because the
+# extraction above drops the router's patches from the one in memory. It
+# is also kept, and the ECO dropped, when the ECO's routing left more
+# violations than it found.
+set dropped [expr {$count > $before}]
+if {$dropped} {
+  step "eco: detailed routing left $count violations, against $before before; the ECO is dropped"
+}
+if {($changed || $open) && !$dropped} {
   save_stage 5_eco
 } else {
   file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
   file mtime $out_dir/5_eco.odb [clock seconds]
   step "copied 5_route.odb to 5_eco.odb"
 }
-annotate_extracted 5_eco
-report_stage 5_eco
+
+# The figures of a dropped ECO are those of the routed database
+if {$dropped} {
+  file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
+  file copy -force $out_dir/reports/5_route_summary.rpt $out_dir/reports/5_eco_summary.rpt
+  lassign [route_violations $out_dir/reports/5_route_drc.rpt] count kinds
+} else {
+  annotate_extracted 5_eco
+  report_stage 5_eco
+}
 set handle [open $out_dir/reports/5_eco_summary.rpt a]
 puts $handle "routing violations $count: $kinds"
 puts $handle "nets torn up $torn, nets routed $open"
+if {$dropped} {
+  puts $handle "ECO dropped: its routing made things worse, so the routed database was kept"
+}
 close $handle
