@@ -218,3 +218,47 @@ run. The records explain each run.
      - 
      - 
      - Top level, first clock tree against the partitions
+   * - 19
+     - sru_router
+     - 766a13c
+     - global route
+     - -108.9
+     - -16,126.8
+     - -23.2
+     - 0
+     - 
+     - 64.5%, 36,588 cells
+     - Sample router, regw_ready after the clock tree
+   * - 20
+     - sru_router
+     - 766a13c
+     - detailed route (stopped at the end of the pass)
+     - 
+     - 
+     - 
+     - 0
+     - ROUTER_DRC
+     - 
+     - Sample router, regw_ready after the clock tree
+   * - 21
+     - sru
+     - a82cb2f
+     - global route
+     - -0.7
+     - -0.7
+     - -13.1
+     - 0
+     - 
+     - 18,275 cells (own logic)
+     - Top level, first clock tree against the partitions
+   * - 22
+     - sru
+     - a82cb2f
+     - detailed route (stopped at the end of the pass)
+     - 
+     - 
+     - 
+     - 0
+     - TOP_DRC
+     - 
+     - Top level, first clock tree against the partitions

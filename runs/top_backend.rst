@@ -124,3 +124,44 @@ routing (``flow/sru/crossings.tcl``), and then gives each its own guides: a
 stack from M5 to M7 over each of its two pins, one gcell either side of
 their columns, and an M7 column between them. Every other net routes as
 before.
+
+Top level against the final slice
+---------------------------------
+
+Run: ``make build/sru/base/final.odb`` from commit a82cb2f, 6 threads,
+with ``SRU_SLICE_VIEWS=build/sru_slice/base/views`` (the slice's final
+views) and ``SRU_ROUTER_VIEWS=build/sru_router/base/views_cts``, written
+from the router's tree database at 766a13c. The router's pins and outline
+are final there, and only its timing views are earlier than its route.
+
+After the tree, each partition now ends no later than the top's registers
+at SS:
+
+.. code-block:: text
+
+   u_router registers -11.9 ps from the top's
+   u_slice0 registers +1.1 ps from the top's
+   u_slice1 registers -4.3 ps from the top's
+   u_slice2 registers -15.6 ps from the top's
+   u_slice3 registers -9.9 ps from the top's
+
+With the held tile wires, global routing had no overflow on its first
+pass, in 225 s:
+
+================================= ============ ============ =========== =========
+stage                             setup WNS    setup TNS    hold (FF)   overflow
+================================= ============ ============ =========== =========
+tree, late partitions (first try) 0.0 ps       0            -18.9 ps
+tree                              0.0 ps       0            -18.0 ps
+global route, before repair       -53.4 ps     -4,539 ps    -13.1 ps    0
+global route                      -0.7 ps      -0.7 ps      -13.1 ps    0
+================================= ============ ============ =========== =========
+
+The hold misses left are the inputs that run from the block's south pins
+straight into a slice (``tile*_ld_data``), where the top has no cell. At
+FF the slice's view asks for about 87 ps of hold behind its clock pin, so
+its capture comes later than the top's mean arrival there even when it is
+earlier at SS, because the top's deeper tree and the slice's own tree do
+not scale alike between the corners. Balancing the partitions at both
+corners, or a hold margin on the slice's own input ports, are the
+candidates, and both need another pass.

@@ -14,11 +14,10 @@ register-file macros on a die of 462 x 96 um.
 
 The design is not signed off. The bank slice is routed to GDS and its whole
 sign-off run gives SIGNOFF PASS at 5b945d0 (setup +2.2 ps, hold +4.4 ps, 0 DRC,
-IR drop 0.70%). The router and the top have clock trees and global
-routes but no detailed route yet, so every layout, timing and deck check of
-those two levels stands in `signoff/pending`. RTL freeze is not declared,
-because the router's `regw_ready` path and the top's quad-table clock-gate
-enables still call for RTL changes (see Status).
+IR drop 0.70%). The router and the top are globally routed without
+overflow and were in detailed routing when this pass ended, so their layout,
+timing and deck checks stand in `signoff/pending` (see Status). The RTL is frozen at commit 766a13c, and a later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -32,11 +31,11 @@ enables still call for RTL changes (see Status).
 | placed slack at SS, router | no worse than -47 ps | +51.4 ps | run 7, 2f9b98a |
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +2.2 ps setup (SS), +4.4 ps hold (FF) | sign-off run of run 15, 8315be9 |
-| clock, router | 943 ps at SS with OCV, hold at FF | -54.5 ps after the tree (`regw_ready`) | run 14, c680565 |
-| clock, top | 943 ps at SS with OCV, hold at FF | -131.5 ps and -38.7 ps hold after the tree | run 17, 6402e6f |
-| utilization at floorplan | 50% | slice 50.0%, router 51.3% | `make check-utilization`, b16c6f6 |
-| Vt mix | SLVT at most 25% of cells | slice 0.4% (final); router 1.0% and top 1.2% after their trees | `make check-vt`, run 15; runs 14 and 17 |
-| size | about 110,000 placed cells | about 76,000 (63,515 logic cells synthesized) | run 1, 47aa9a1 |
+| clock, router | 943 ps at SS with OCV, hold at FF | -18.4 ps after the tree; -108.9 ps and -23.2 ps hold at global route | runs 19 and 20, 766a13c |
+| clock, top | 943 ps at SS with OCV, hold at FF | -0.7 ps and -13.1 ps hold at global route (router's tree views) | run 21, a82cb2f |
+| utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
+| Vt mix | SLVT at most 25% of cells | slice 0.4% (final); router 0.7% and top 2.8% at global route | `make check-vt`, run 15; runs 19 and 21 |
+| size | about 110,000 placed cells | about 95,700 at global route (slices final, router and top at global route) | runs 15, 19 and 21 |
 | static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70% | sign-off run of run 15, 8315be9 |
 | layers | partitions to M6, top to M7 | slice routed on M2 to M6, 0 DRC violations | sign-off run of run 15, 8315be9 |
 | second revision | kept pins unmoved | not yet built | |
@@ -56,29 +55,36 @@ level and every own check on a broken input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The router's detailed route and everything after it. Its worst path after
-  the tree runs from the `regw_ready` pin to the output register (-54.5 ps),
-  because synthesis keeps an OR with the loaded flag in front of a buffer
-  tree of 600 loads (run record: Sample router, regw_ready after the clock
-  tree).
-- The top's detailed route. Its clock gates are clocked about 156 ps before
-  their registers, which costs the quad table's free-entry search 131.5 ps
-  (run record: Top level, first clock tree against the partitions).
+- The router's and the top's detailed routes, and everything after them.
+  The router's first detailed route (run 20) had come down to about 500
+  violations after 11 of its 20 iterations, in 2.5 hours, when this pass
+  ended, and the top's (run 22) to 7,750 after 2. Neither wrote a database,
+  so no GDS, view or whole sign-off run of these two levels exists yet.
+- The router's worst paths at global route: its scan outputs (-108.9 ps,
+  the last flop of each restitched chain drives its pin across the
+  router), the result register's clock gate (-82.4 ps, clocked 180 ps
+  early) and `regw_ready` to the output registers (-57.1 ps).
+- The top's hold at FF on tile inputs that run from the block's pins
+  straight into a slice (-13.1 ps), where the top has no cell to mend it.
 - Flat timing, cross-level skew and kept pins, whose scripts exist and fail
   on broken inputs but need every level's final database.
 - The block's size, about 40% under the requirement because the slice needs
   far fewer cells than its estimate; no logic is added to reach a size.
-- The second revision, and RTL freeze.
+- The second revision.
 
 Known weaknesses: three mutants survive the bench, and in each the
 specification leaves the changed behaviour free (round-robin order among
 ready entries, a repeated send of `CONTROL` after an APB reset, and a
 register-file write enable with an empty mask). The flow's relaxation of
-`scan_en` and `test_mode` to 9.43 ns rests on the test protocol given in the
-integration notes, which no testbench assertion checks yet. OpenSTA passes
-no clock through a clock gate whose SE is held at 1, so the flat-timing
-script holds SE at 0 in shift mode; sign-off's own timing needs no such
-step.
+`scan_en` and `test_mode` to 9.43 ns rests on the test protocol in the
+integration notes, which a testbench checker holds every bench, the
+four-state check and the scan shift simulation to (`make check-test-pins-bad`
+shows it failing). OpenSTA passes no clock through a clock gate whose SE is
+held at 1, so the flat-timing script holds SE at 0 in shift mode; sign-off's
+own timing needs no such step. The global router takes M7 over a partition
+as unreachable, so the top's tile wires across the slices are guided by the
+flow's own script (run record: Top level, first clock tree against the
+partitions).
 
 ## Using the repository
 
