@@ -153,3 +153,26 @@ chain built by placement's design repair, and the gated registers came out
 works on the worst endpoint only (``repair_tns`` 0 for the router). Detailed
 routing was started from this database so that the first pass completes,
 and these paths are the next work.
+
+Detailed routing started from this database at 8 threads. Its violations
+fell from 38,184 after the first iteration to 184 after the sixteenth, in
+about three hours, and the eighteenth iteration's wider search put them up
+to 1,728 again:
+
+========== ============ ==========
+iteration  violations   time
+========== ============ ==========
+0          38,184       30 min
+1          12,957       30 min
+2          11,993       26 min
+3          2,644        14 min
+4 to 9     1,425 to 540 6 to 7 min each
+10 to 16   516 to 184   6 to 10 min each
+17         1,728
+========== ============ ==========
+
+The 184 left after the sixteenth iteration were mostly end-of-line
+keep-outs and shorts on M2 to M5 (50 eolKeepOut and 14 shorts on M4). The
+run was still in its nineteenth of 20 iterations when this pass ended, so
+it wrote no database, and the ECO, fill, GDS and views of the router wait
+for the next pass.

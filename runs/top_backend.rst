@@ -165,3 +165,24 @@ earlier at SS, because the top's deeper tree and the slice's own tree do
 not scale alike between the corners. Balancing the partitions at both
 corners, or a hold margin on the slice's own input ports, are the
 candidates, and both need another pass.
+
+Detailed routing of the top started from this database at 6 threads and
+did not finish in this pass. Its violations after each iteration:
+
+========== ============ ========== ========================================
+iteration  violations   time       largest groups
+========== ============ ========== ========================================
+0          26,544       46 min     M2 eolKeepOut 4,161, M3 short 2,931,
+                                   M6 short 1,542, M7 2,001 eolKeepOut
+1          7,750        54 min
+2          6,530        42 min     M3 short 2,259, M2 eolKeepOut 1,167
+3          1,349        31 min     M3 short 480, M2 eolKeepOut 159,
+                                   M6 short 121, M7 73
+========== ============ ========== ========================================
+
+From the third iteration on, M7 had 73 violations left and V6 37 or fewer,
+so most of the guided tile wires route. Most of what remains lies on M2
+and M3, which the top can use only in its own region and the channels, and
+121 shorts on M6. Which cells and nets are involved was not read, because
+the router writes its report only at its end, and the run was stopped in
+its fifth iteration when this pass ended.

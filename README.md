@@ -56,10 +56,11 @@ level and every own check on a broken input.
 Open, each with its figure in `signoff/pending`:
 
 - The router's and the top's detailed routes, and everything after them.
-  The router's first detailed route (run 20) had come down to about 500
-  violations after 11 of its 20 iterations, in 2.5 hours, when this pass
-  ended, and the top's (run 22) to 7,750 after 2. Neither wrote a database,
-  so no GDS, view or whole sign-off run of these two levels exists yet.
+  The router's first detailed route (run 20) came down to 184 violations
+  after 17 of its 20 iterations (its eighteenth put them up to 1,728 again),
+  and the top's (run 22) to 1,349 after 4. Both were still running when
+  this pass ended and wrote no database, so no GDS, view or whole sign-off
+  run of these two levels exists yet.
 - The router's worst paths at global route: its scan outputs (-108.9 ps,
   the last flop of each restitched chain drives its pin across the
   router), the result register's clock gate (-82.4 ps, clocked 180 ps
