@@ -169,10 +169,13 @@ iteration  violations   time
 4 to 9     1,425 to 540 6 to 7 min each
 10 to 16   516 to 184   6 to 10 min each
 17         1,728
+18         399
+19         192
 ========== ============ ==========
 
 The 184 left after the sixteenth iteration were mostly end-of-line
 keep-outs and shorts on M2 to M5 (50 eolKeepOut and 14 shorts on M4). The
-run was still in its nineteenth of 20 iterations when this pass ended, so
-it wrote no database, and the ECO, fill, GDS and views of the router wait
-for the next pass.
+nineteenth and twentieth iterations brought the count back to 399 and 192.
+The run was still in its last iteration (numbered 20, counting from 0)
+when this pass ended, so it wrote no database, and the ECO, fill, GDS and
+views of the router wait for the next pass.

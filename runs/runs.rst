@@ -237,7 +237,7 @@ run. The records explain each run.
      - 
      - 
      - 0
-     - 184 after 17 of 20 iterations
+     - 192 after 20 of 21 iterations
      - 
      - Sample router, regw_ready after the clock tree
    * - 21
@@ -259,6 +259,6 @@ run. The records explain each run.
      - 
      - 
      - 0
-     - 1,349 after 4 of 20 iterations
+     - 1,349 after 4 of 21 iterations
      - 
      - Top level, first clock tree against the partitions

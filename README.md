@@ -56,9 +56,8 @@ level and every own check on a broken input.
 Open, each with its figure in `signoff/pending`:
 
 - The router's and the top's detailed routes, and everything after them.
-  The router's first detailed route (run 20) came down to 184 violations
-  after 17 of its 20 iterations (its eighteenth put them up to 1,728 again),
-  and the top's (run 22) to 1,349 after 4. Both were still running when
+  The router's first detailed route (run 20) had 192 violations after 20
+  of its 21 iterations (184 at best), and the top's (run 22) 1,349 after 4. Both were still running when
   this pass ended and wrote no database, so no GDS, view or whole sign-off
   run of these two levels exists yet.
 - The router's worst paths at global route: its scan outputs (-108.9 ps,
