@@ -5,10 +5,11 @@ TOP_SETTINGS := flow/sru/setup.tcl flow/sru/$(VARIANT).tcl
 CORNERS := slow fast typical
 
 # Stage of a partition that its views are written from: the routed
-# database with its extracted wires, or 3_place_detail to start the top
-# early. The clock tree counts in the views from the tree stage on.
+# database with its extracted wires (views), or 4_cts (views_cts) to start
+# the top early. The clock tree counts in the views from the tree stage on.
 ABSTRACT_STAGE ?= final
 ABSTRACT_CLOCK_TREE := $(if $(filter 2_% 3_%,$(ABSTRACT_STAGE)),0,1)
+VIEWS_FOLDER := $(if $(filter final,$(ABSTRACT_STAGE)),views,$(if $(filter 4_cts,$(ABSTRACT_STAGE)),views_cts,views_$(ABSTRACT_STAGE)))
 ABSTRACT_SPEF_FILE = $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/$(1)/$(VARIANT)/6_final.spef,none)
 
 .PHONY: abstracts top-pins top-bumps
@@ -17,7 +18,8 @@ ABSTRACT_SPEF_FILE = $(if $(filter final,$(ABSTRACT_STAGE)),$(BUILD)/$(1)/$(VARI
 # abstract, and one Liberty view a corner, each written in its own session
 # $(1) level
 define abstract_rules
-VIEWS_$(1) := $(BUILD)/$(1)/$(VARIANT)/views
+VIEWS_$(1) := $(BUILD)/$(1)/$(VARIANT)/$(VIEWS_FOLDER)
+FINAL_VIEWS_$(1) := $(BUILD)/$(1)/$(VARIANT)/views
 
 $$(VIEWS_$(1))/$(1).sdc.md5: $(BUILD)/$(1)/$(VARIANT)/$(ABSTRACT_STAGE).odb $$(SDC_$(1)) flow/abstract/sdc.tcl $(FLOW_LIB) FORCE
 	$$(write_stamp)
@@ -73,6 +75,19 @@ PARTITION_VIEWS := $(SRU_SLICE_VIEWS)/sru_slice.lef $(SRU_SLICE_VIEWS)/sru_slice
 # The top's tree is balanced against the partitions' views at both corners
 PARTITION_TIMING := $(foreach corner,slow fast,$(SRU_SLICE_VIEWS)/sru_slice_$(corner).lib $(SRU_ROUTER_VIEWS)/sru_router_$(corner).lib)
 $(TOP_OUT)/4_cts.md5: flow/sru/clock.tcl $(PARTITION_TIMING)
+
+# The top's ECO, finish and GDS always use the partitions' final views,
+# even where SRU_SLICE_VIEWS or SRU_ROUTER_VIEWS name earlier ones: with
+# 'make abstracts ABSTRACT_STAGE=4_cts' a partition's views_cts, written
+# from its tree stage, let the top be placed and routed while the partition
+# still routes. The final LEF keeps the floorplan's pins and blockages, so
+# the top's wires stay valid, and the ECO retimes and repairs the top on
+# the final Liberty views.
+FINAL_VIEWS := $(foreach level,$(PNR_LEVELS),$(FINAL_VIEWS_$(level))/$(level).lef \
+  $(foreach corner,$(CORNERS),$(FINAL_VIEWS_$(level))/$(level)_$(corner).lib))
+$(TOP_OUT)/5_eco.md5 $(TOP_OUT)/final.md5: $(FINAL_VIEWS)
+$(TOP_OUT)/5_eco.odb $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: private override export SRU_SLICE_VIEWS = $(FINAL_VIEWS_sru_slice)
+$(TOP_OUT)/5_eco.odb $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: private override export SRU_ROUTER_VIEWS = $(FINAL_VIEWS_sru_router)
 
 # Floorplan, power grid and placement of the top
 $(TOP_OUT)/2_floorplan.md5: $(BUILD)/sru/synth.v $(SDC_sru) $(TOP_SETTINGS) flow/sru/floorplan.tcl $(PARTITION_VIEWS) $(SCAN_REPLACE) $(FLOW_LIB) FORCE
