@@ -25,9 +25,15 @@ set hold_buffer_percent 50
 # minutes without finishing a pass, so it fixes the worst ones only.
 set repair_tns_percent [dict get {sru_slice 100 sru_router 0 sru 100} $::env(LEVEL)]
 
-# Detailed-route iterations, which ROUTE_ITERATIONS overrides for a short
-# run. Its first pass takes about 20 minutes on the slice.
-set route_iterations [setting ROUTE_ITERATIONS [dict get {sru_slice 64 sru_router 20 sru 20} $::env(LEVEL)]]
+# Last detailed-route iteration (counted from 0), which ROUTE_ITERATIONS
+# overrides. Its first pass takes about 20 minutes on the slice. The router
+# and the top are not yet routable in a few passes: the router's violations
+# fell from 38,184 to 675 in 9 passes (2 h 12 min at 8 threads) and only to
+# 192 in the next 11 (2 h 10 min); the top's fell to 717 in 5 passes (3 h
+# 19 min at 6 threads). Until their floorplans and trees are reworked for
+# routing, the router stops after 9 passes and the top after 6, and
+# sign-off counts the violations left.
+set route_iterations [setting ROUTE_ITERATIONS [dict get {sru_slice 64 sru_router 8 sru 5} $::env(LEVEL)]]
 
 # Fillers only, since decap cells placed after routing can break spacing
 # to wires. Gaps between SLVT cells take SLVT fillers.
