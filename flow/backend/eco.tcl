@@ -26,6 +26,18 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# At the top, the wires that cross a partition on M7 stay as routed:
+# incremental global routing cannot plan them (flow/sru/crossings.tcl)
+if {$level eq "sru"} {
+  source flow/sru/crossings.tcl
+  set kept 0
+  foreach entry [crossing_nets] {
+    [lindex $entry 0] setDoNotTouch 1
+    incr kept
+  }
+  step "$kept nets across a partition kept out of the repairs"
+}
+
 # Repair slew, capacitance and hold misses on the extracted wires, with no
 # margin, since every change here needs detailed routing again. Setup
 # repair is left to the earlier stages: here it stopped on the incremental
