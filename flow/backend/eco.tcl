@@ -8,9 +8,32 @@ read_level_libraries
 set_wire_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# Time on the extracted wires, as the finish stage does
-annotate_extracted 5_eco_before
+# Time on the wires that the route stage extracted. Extracting here would
+# drop the router's patches from the database in memory, and detailed
+# routing would then rebuild the whole block.
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/5_route.spef
+}
+set ::clock_tree_built 1
+read_constraints
 report_stage 5_eco_before
+
+# Any repair needs detailed routing again, whose first three passes rework
+# the whole block whatever the change (about 90 minutes on the router). A
+# database that the route stage left with violations goes back to that
+# stage instead, so here it is kept as routed.
+set before [lindex [route_violations $out_dir/reports/5_route_drc.rpt] 0]
+if {$before > 0} {
+  file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
+  file mtime $out_dir/5_eco.odb [clock seconds]
+  file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
+  file copy -force $out_dir/reports/5_route_summary.rpt $out_dir/reports/5_eco_summary.rpt
+  set handle [open $out_dir/reports/5_eco_summary.rpt a]
+  puts $handle "ECO not run: the routed database has $before routing violations, so it was kept as routed"
+  close $handle
+  step "eco: $before routing violations left by the route stage; no repair, copied 5_route.odb to 5_eco.odb"
+  exit
+}
 
 # Snapshot every net's pins and every instance's place, so that only the
 # wires that the repairs touch are torn up
