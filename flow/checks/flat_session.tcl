@@ -35,7 +35,9 @@ proc captured {script} {
 }
 
 # Fail on drivers that the SPEFs left unannotated, and list them. An
-# output pin without a net has no wire to annotate, so it is let through.
+# output pin without a net, and an input port that drives no pin (such as
+# the router's rb_valid, which only its RTL checks read), have no wire to
+# annotate, so they are let through.
 proc check_annotation {} {
   set drivers {missing {} partial {}}
   set section ""
@@ -44,8 +46,14 @@ proc check_annotation {} {
     if {[regexp {^Found \d+ (partially )?unannotated drivers} $name -> partly]} {
       set section [expr {$partly eq "" ? "missing" : "partial"}]
     } elseif {$section ne "" && $name ne ""} {
-      set pin [sta::find_pin $name]
-      if {[string first / $name] < 0 || ($pin ne "NULL" && [$pin net] ne "NULL")} {
+      if {[string first / $name] < 0} {
+        set net [get_nets -quiet $name]
+        set wired [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
+      } else {
+        set pin [sta::find_pin $name]
+        set wired [expr {$pin ne "NULL" && [$pin net] ne "NULL"}]
+      }
+      if {$wired} {
         dict lappend drivers $section $name
       }
     }
