@@ -46,3 +46,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace plain flops after synthesis and are stitched after global placement"
+
+# The router reads the slices' data on its own pop schedule, so the
+# read-valid flags feed only its RTL checks, which synthesis leaves out
+[[allow]]
+what = "unread_input"
+names = ["rb_valid"]
+reason = "the router captures rb_data two edges after each pop it sends, since all four slices pop in step (pipeline specification, Return buffers and credits); rb_valid is read only by the RTL checks of the pop schedule"
