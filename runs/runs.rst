@@ -262,3 +262,25 @@ run. The records explain each run.
      - 1,349 after 4 of 21 iterations
      - 
      - Top level, first clock tree against the partitions
+   * - 23
+     - sru_router
+     - 01c0d5f
+     - GDS and views (route stage stopped after 9 passes; ECO not run)
+     - -127.3
+     - -24,617.3
+     - -23.9
+     - 0
+     - 664 routing, 44 deck
+     - 64.5%, 36,588 cells
+     - Router to GDS (run 23)
+   * - 24
+     - sru_slice
+     - 6753f6c
+     - ECO trial on a copy of run 15's routed database (10 ps hold margin)
+     - 
+     - 
+     - 
+     - 
+     - 163 after 2 of 5 passes (stopped)
+     - 11 hold buffers
+     - ECO on a routed database

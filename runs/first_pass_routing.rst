@@ -1,0 +1,137 @@
+First pass: routing the router and the top to the end
+====================================================
+
+Detailed routing passes
+-----------------------
+
+The router's first detailed route (run 20, 766a13c, 8 threads) and the
+top's (run 22, a82cb2f, 6 threads) did not finish in the pass that started
+them. Their logs give the curve of each, violations after each pass of
+``detailed_route``:
+
+========= ============================= =============================
+pass      router (run 20)               top (run 22)
+========= ============================= =============================
+0         38,184 (30 min)               26,544 (46 min)
+1         12,957 (30 min)               7,750 (54 min)
+2         11,993 (26 min)               6,530 (42 min)
+3         2,644 (14 min)                1,349 (31 min)
+4         1,425 (6 min)                 717 (26 min)
+5         1,135 (6 min)                 not reached
+6 to 8    942, 798, 675 (20 min)
+9 to 16   540 to 184 (58 min)
+17 to 19  1,728, 399, 192 (49 min)
+========= ============================= =============================
+
+From the ninth pass on, the router took 1 h 47 min to go from 675 to 192,
+with one worker at a time running for up to ten minutes, and it never
+reached zero. A first pass costs about the same CPU time per cell on both
+partitions (the slice's: 76 CPU minutes for 10,211 cells in run 15; the
+router's: 216 for 36,588), but the slice was clean after 5 passes and the
+router needs many more. At global route
+the router used 70.7% of M2 and 73.7% of M4 after derating: it is a routing
+level, about 463 mm of wire on 9,437 um2.
+
+Both levels are still to be reworked for routing. Until then the route
+stage stops the router after 9 passes and the top after 6
+(``flow/backend/backend.tcl``), and sign-off counts what is left. Detailed
+routing repeats exactly at a fixed thread count, so runs 23 and 25 repeat
+runs 20 and 22 up to those passes.
+
+ECO on a routed database
+------------------------
+
+Every earlier ECO trial on the routed slice lost the routing: detailed
+routing after 11 hold buffers found 385,044 violations. The ECO stage
+extracted the database in memory before its repairs, which drops the
+router's patches, so the router then rebuilt the whole block. It now times
+on the SPEF that the route stage wrote.
+
+A trial on a copy of the slice's routed database (5_route.odb of run 15,
+with a 10 ps hold margin so that there is something to mend, 2 threads,
+``ROUTE_ITERATIONS=4``): 11 hold buffers, 22 nets to route, then
+
+========= ============ ==========================================
+pass      violations   time
+========= ============ ==========================================
+0         242          37 min
+1         163          37 min (30 on M1 and 132 on M2, all metal spacing)
+2         stopped      
+========= ============ ==========================================
+
+So the wires stay, but any change costs the router's first passes over the
+whole block, and metal-spacing violations on M1 and M2 stay where the new
+cells went. On the router that would be about 90 minutes before any
+violation of the route stage itself is worked on. The ECO stage therefore
+repairs only a database that the route stage left clean, and keeps any
+other as routed, saying so in its summary. The router's and the top's
+misses of this pass go to their next routing instead.
+
+Router to GDS (run 23)
+----------------------
+
+``make build/sru_router/base/final.gds`` at 01c0d5f (8 threads), from the
+global route of runs 19 and 20 (766a13c), then the views. Detailed routing
+repeated run 20's passes exactly and stopped after the ninth, at 675
+violations, in 2 h 37 min (slower than run 20 because the machine was
+shared for part of it):
+
+.. code-block:: text
+
+   == sru_router/base route: 675 routing violations: {Metal Spacing} 54 Short 191
+      Lef58SpacingEndOfLine 59 Lef58EolKeepOut 292 Recheck 10 Lef58CutSpacingTable 62 {Cut Short} 7
+   == sru_router/base eco: eco: 675 routing violations left by the route stage; no repair,
+      copied 5_route.odb to 5_eco.odb
+
+The finish stage's own timing on the extracted wires:
+
+.. code-block:: text
+
+   setup WNS -127.3 ps, TNS -24617.3 ps, worst slack -127.3 ps (slow)
+   hold WNS -23.9 ps, TNS -97.8 ps, worst slack -23.9 ps (fast); hold WNS -4.5 ps (slow)
+   clock insertion at the flops 338.4 ps mean, 310.3 to 412.3 ps (slow, late), spread 102.0 ps over 7466 flops
+   cells 36588, SLVT 254 (0.7%), hold buffers 8313
+   utilization 64.5% (cells 5625.0 um2, macros 0.0 um2)
+
+The LEF view written from the final database is the same file as the one
+from the tree stage (views_cts) that the top was routed against.
+
+.. image:: pictures/sru_router_base_routed.png
+
+Sign-off of the routed router
+-----------------------------
+
+``signoff run signoff/sru_router.toml -j 8 --record`` on run 23 at 678c260,
+in 40 minutes: SIGNOFF FAIL. Sixteen checks failed only on pending rows
+under which nothing failed any more (gatesim, equiv, rtl, crossings,
+placement, macros, grid, antenna, power, ir, corners, parasitics, sdc,
+constrained, exceptions and record), and those rows are removed. The real
+misses:
+
+======================= ================================================================
+check                   miss
+======================= ================================================================
+structure               rb_valid[0..3] unread; by design (the pop schedule reads the data two edges after each pop), now an [[allow]] entry; ``--only structure`` then passes
+routing                 664 violations left by the route stage
+drc                     44 deck violations (M4 to M6 and V4, V5 spacing, two M4 bends) at the same spots
+lvs                     49 shorts at the same spots
+slack                   setup -126.9 ps at SS (scan_out[0] in functional mode); 583 endpoints miss, the worst regw_ready to regw_quad at -84.5 ps; hold -23.9 ps at FF (28 scan inputs of the queue)
+electrical              436 pins over the slew limit at SS (worst 635.5 ps), 2 over capacitance
+clocks                  port-register skew 52.2 ps (limit 47.2 ps), one clock pin at 69.3 ps of slew at TT
+======================= ================================================================
+
+Its figures (``runs/signoff.csv``): setup -126.9 ps, hold -23.9 ps, IR drop
+0.48% (limit 1.0%), power 24.1 mW, clock skew 95.6 ps, 44 deck violations,
+460,876 um of wire, coverage 100% of lines and 98.4% of branches.
+
+The project's own checks on the final database: scan shift through all 20
+restitched chains passed (``make check-scan-shift LEVEL=sru_router
+SCAN_SHIFT_STAGE=final``, 212 s); SLVT 0.7% of 36,588 cells
+(``make check-vt``); flop skew 102.0 ps against the 94 ps limit, a miss
+(the router's session of ``make check-clock-skew``). That session first
+stopped on four unannotated drivers, rb_valid[0..3], which drive no pin;
+the check now lets such ports through, and its broken cases still fail.
+
+Next for the router: room for routing (its outline or M7), the slews and
+the hold buffers that global route's repairs leave, and the three path
+classes above, then a route stage that converges.
