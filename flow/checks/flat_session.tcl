@@ -34,10 +34,11 @@ proc captured {script} {
   return $text
 }
 
-# Fail on drivers that the SPEFs left unannotated, and list them. An
-# output pin without a net, and an input port that drives no pin (such as
-# the router's rb_valid, which only its RTL checks read), have no wire to
-# annotate, so they are let through.
+# Fail on drivers that the SPEFs left unannotated, and list them. A driver
+# whose net reaches no other pin or port has no wire to annotate, so it is
+# let through: an output pin without a net, an input port that drives no
+# pin (such as the router's rb_valid, which only its RTL checks read), and
+# an output that nothing reads (such as unused register-file data bits).
 proc check_annotation {} {
   set drivers {missing {} partial {}}
   set section ""
@@ -51,7 +52,11 @@ proc check_annotation {} {
         set wired [expr {$net ne "" && [llength [get_pins -quiet -of_objects $net]] > 0}]
       } else {
         set pin [sta::find_pin $name]
-        set wired [expr {$pin ne "NULL" && [$pin net] ne "NULL"}]
+        set wired 0
+        if {$pin ne "NULL" && [$pin net] ne "NULL"} {
+          set net [$pin net]
+          set wired [expr {[llength [get_pins -quiet -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0}]
+        }
       }
       if {$wired} {
         dict lappend drivers $section $name

@@ -53,7 +53,7 @@ check-vt-bad:
 # revision is also compared with the base through its own pin list.
 TOP_CHECKED := $(BUILD)/sru/$(VARIANT)/$(CHECKED_STAGE).odb
 
-check-kept-pins:
+check-kept-pins: $(BUILD)/sru/pins_base.csv
 	$(OPENROAD) -python -exit flow/checks/kept_pins.py --csv $(BUILD)/sru/pins_base.csv \
 	  --base-settings flow/sru/base.tcl --odb $(TOP_CHECKED)
 	$(OPENROAD) -python -exit flow/checks/kept_pins.py $(BUILD)/sru/base/2_floorplan.odb $(TOP_CHECKED)
