@@ -135,3 +135,67 @@ the check now lets such ports through, and its broken cases still fail.
 Next for the router: room for routing (its outline or M7), the slews and
 the hold buffers that global route's repairs leave, and the three path
 classes above, then a route stage that converges.
+
+Top to GDS (run 25)
+-------------------
+
+The top's route stage was started at b0796be (6 threads) on its global
+route of run 21, with ``ROUTE_ITERATIONS=5``, the default that 01c0d5f then
+committed. It was placed, clocked and routed against the router's tree-stage
+views (``SRU_ROUTER_VIEWS=build/sru_router/base/views_cts``) and the slice's
+final views. Its ECO, finish and GDS ran at 6753f6c on the final views of
+both partitions. Detailed routing repeated run 22's passes and stopped after
+the sixth, in about 5 hours on a shared machine:
+
+.. code-block:: text
+
+   == sru/base route: 429 routing violations: Short 309 Lef58CutSpacingTable 17 {Metal Spacing} 69
+      Lef58EolKeepOut 22 Lef58SpacingEndOfLine 2 Recheck 10
+
+The 429 lie on M3 (150 shorts, 32 spacing), M6 (112 shorts) and M7 (36
+shorts, 32 spacing), where the guided wires across the slices run.
+Timed against the router's tree-stage views, the routed top had -37.8 ps of
+setup and -19.7 ps of hold. On the final views the finish stage reads:
+
+.. code-block:: text
+
+   setup WNS -129.0 ps, TNS -1403.3 ps, worst slack -129.0 ps (slow)
+   hold WNS -19.7 ps, TNS -2918.4 ps, worst slack -19.7 ps (fast); hold WNS -23.6 ps (slow)
+   cells 18275, SLVT 507 (2.8%), hold buffers 528
+   utilization 79.8% (cells 2882.4 um2, macros 31486.9 um2)
+
+The worst setup path is the router's own scan_out[0] in functional mode,
+which reaches the block's scan_out[32] through the router's view. The worst
+hold paths are the tile inputs into the slices of run 21. The ECO stage did
+not run, because the route stage left violations.
+
+.. image:: pictures/sru_base_routed.png
+
+(The picture draws the partitions as outlines. The top's own logic is
+under the router, and its tile wires cross the slices.)
+
+The project's own checks on the final databases of all three levels:
+
+========================= =================================================================
+check                     result
+========================= =================================================================
+flat timing               95,724 cells; func SS setup -96.2 ps (106 endpoints, the worst scan_out[32]); func FF hold -23.9 ps (197 endpoints, in the router); shift FF hold -26.0 ps (615, the worst u_router/regw_quad[293]_reg/D); 3 endpoints unconstrained in shift mode
+clock skew                slice 31.2 ps (pass), router 102.0 ps, top 100.5 ps, against 94 ps; flat, the router's flops arrive up to +83.9 ps from the top's own, against 47 ps
+kept pins                 pass: 2,419 pins keep their edges, and their places on the north, south and west edges
+Vt mix                    pass: SLVT 0.4% (slice), 0.7% (router), 2.8% (top)
+scan shift, top           pass: 9 chains in 145 s
+========================= =================================================================
+
+Two of these checks first stopped on unannotated drivers: register-file
+data bits and cells whose outputs nothing reads. Such a driver has no wire
+to extract, so the checks now let through any driver whose net reaches no
+other pin. The kept-pin check at first compared against a pin list left
+over from before 766a13c; it now rebuilds the list from the base floorplan
+before it compares. The broken case of each check still fails.
+
+The block holds 95,707 placed cells in the final databases (four slices of
+10,211, the router's 36,588 and the top's 18,275), against about 110,000.
+
+No whole sign-off run of the top was made in this pass: the top reached
+GDS at its end, and drc alone took 34 minutes on the slice, which covers an
+eighth of the die's area.

@@ -284,3 +284,14 @@ run. The records explain each run.
      - 163 after 2 of 5 passes (stopped)
      - 11 hold buffers
      - ECO on a routed database
+   * - 25
+     - sru
+     - 6753f6c
+     - GDS (route stage stopped after 6 passes; ECO not run), on the partitions' final views
+     - -129.0
+     - -1,403.3
+     - -19.7
+     - 0
+     - 429 routing
+     - 18,275 cells (own logic)
+     - Top to GDS (run 25)

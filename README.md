@@ -12,12 +12,20 @@ register-file macros on a die of 462 x 96 um.
 
 ![Routed bank slice, 126 x 43.2 um, with its register files on the left and its pins on the right](runs/pictures/sru_slice_base_routed.png)
 
+![Routed sample router, 187.9 x 50.2 um, routed on M2 to M6 from edge to edge](runs/pictures/sru_router_base_routed.png)
+
+![Routed top: the partitions drawn as outlines, the top's own logic under the router, and the tile wires across the slices](runs/pictures/sru_base_routed.png)
+
 The design is not signed off. The bank slice is routed to GDS and its whole
 sign-off run gives SIGNOFF PASS at 5b945d0 (setup +2.2 ps, hold +4.4 ps, 0 DRC,
-IR drop 0.70%). The router and the top are globally routed without
-overflow and were in detailed routing when this pass ended, so their layout,
-timing and deck checks stand in `signoff/pending` (see Status). The RTL is frozen at commit 766a13c, and a later RTL change
-needs a reason from a report, a review finding or a failing test.
+IR drop 0.70%). The router is routed to GDS and its whole sign-off run fails
+(run 23: setup -126.9 ps, hold -23.9 ps, 664 routing violations left, 44 deck
+violations, 49 shorts, 436 pins over the slew limit, IR drop 0.48%). The top is routed to GDS on the partitions' final views (run 25:
+-129.0 ps setup and -19.7 ps hold in the flow's own timing, 429 routing
+violations left), without a whole sign-off run yet.
+Every miss stands in `signoff/pending` (see Status). The RTL is frozen at
+commit 766a13c, and a later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 ## Targets and results
 
@@ -31,13 +39,13 @@ needs a reason from a report, a review finding or a failing test.
 | placed slack at SS, router | no worse than -47 ps | +51.4 ps | run 7, 2f9b98a |
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +2.2 ps setup (SS), +4.4 ps hold (FF) | sign-off run of run 15, 8315be9 |
-| clock, router | 943 ps at SS with OCV, hold at FF | -18.4 ps after the tree; -108.9 ps and -23.2 ps hold at global route | runs 19 and 20, 766a13c |
-| clock, top | 943 ps at SS with OCV, hold at FF | -0.7 ps and -13.1 ps hold at global route (router's tree views) | run 21, a82cb2f |
+| clock, router | 943 ps at SS with OCV, hold at FF | -126.9 ps setup (SS), -23.9 ps hold (FF), 583 endpoints missing | sign-off run of run 23, 678c260 |
+| clock, top | 943 ps at SS with OCV, hold at FF | -129.0 ps setup (SS), -19.7 ps hold (FF) in the flow's timing on the final views; flat: -96.2 ps setup, -26.0 ps hold | run 25, 6753f6c; `make check-flat-timing` |
 | utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
-| Vt mix | SLVT at most 25% of cells | slice 0.4% (final); router 0.7% and top 2.8% at global route | `make check-vt`, run 15; runs 19 and 21 |
-| size | about 110,000 placed cells | about 95,700 at global route (slices final, router and top at global route) | runs 15, 19 and 21 |
-| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70% | sign-off run of run 15, 8315be9 |
-| layers | partitions to M6, top to M7 | slice routed on M2 to M6, 0 DRC violations | sign-off run of run 15, 8315be9 |
+| Vt mix | SLVT at most 25% of cells | slice 0.4%, router 0.7%, top 2.8% (final) | `make check-vt`, runs 15, 23 and 25 |
+| size | about 110,000 placed cells | 95,707 in the final databases | runs 15, 23 and 25 |
+| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.48% | sign-off runs of runs 15 and 23 |
+| layers | partitions to M6, top to M7 | slice routed on M2 to M6 with 0 DRC violations; router on M2 to M6 with 664 routing and 44 deck violations left | sign-off runs of runs 15 and 23 |
 | second revision | kept pins unmoved | not yet built | |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
@@ -48,28 +56,32 @@ Closed: the specification and interface (`doc/`), the reference model and the
 Murphi models (`make model`), the RTL of every level, the self-checking
 testbench with its ten runs, the constraints of every level in both modes,
 synthesis, scan replacement and stitching, the floorplan, power grid and
-placement of every level, and the slice through clock tree, routing, ECO,
-fill and GDS with a whole sign-off run. `make signoff` rebuilds every level
+placement of every level, every level through clock tree, routing, ECO,
+fill and GDS (the router and the top with routing violations left), whole sign-off runs of the slice (pass) and the router
+(fail), and every own check on the final databases. `make signoff` rebuilds every level
 to GDS and runs sign-off and the own checks. CI also runs coverage at every
 level and every own check on a broken input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The router's and the top's detailed routes, and everything after them.
-  The router's first detailed route (run 20) had 192 violations after 20
-  of its 21 iterations (184 at best), and the top's (run 22) 1,349 after 4. Both were still running when
-  this pass ended and wrote no database, so no GDS, view or whole sign-off
-  run of these two levels exists yet.
-- The router's worst paths at global route: its scan outputs (-108.9 ps,
-  the last flop of each restitched chain drives its pin across the
-  router), the result register's clock gate (-82.4 ps, clocked 180 ps
-  early) and `regw_ready` to the output registers (-57.1 ps).
-- The top's hold at FF on tile inputs that run from the block's pins
-  straight into a slice (-13.1 ps), where the top has no cell to mend it.
-- Flat timing, cross-level skew and kept pins, whose scripts exist and fail
-  on broken inputs but need every level's final database.
-- The block's size, about 40% under the requirement because the slice needs
-  far fewer cells than its estimate; no logic is added to reach a size.
+- The router: its whole sign-off run fails (run 23). It is a routing-bound
+  level (70.7% of M2 and 73.7% of M4 used at global route), and its route
+  stage stops after 9 passes with 664 violations left, which give 44 deck
+  violations and 49 shorts. Its slews (436 pins over the limit), its hold
+  buffers (8,313, from a 102 ps flop spread) and three path classes need
+  work: scan outputs in functional mode (-126.9 ps), the result register's
+  clock gate, and `regw_ready` to the output registers (-84.5 ps).
+- The top: routed to GDS (run 25) with 429 routing violations left, -129.0
+  ps of setup from the router's scan output and -19.7 ps of hold on tile
+  inputs into the slices. Its whole sign-off run is still to be made.
+- The ECO stage repairs only a database that routed clean: on the routed
+  slice, each of its detailed-routing passes took as long as the route
+  stage's first ones (run 24).
+- Flat timing and cross-level skew fail on the router's and the top's
+  misses above (`make check-flat-timing`, `make check-clock-skew`).
+- The block's size, 95,707 placed cells against about 110,000, because the
+  slice needs far fewer cells than its estimate; no logic is added to
+  reach a size.
 - The second revision.
 
 Known weaknesses: three mutants survive the bench, and in each the
@@ -102,6 +114,11 @@ needs (`signoff help`). `make model` also needs Debian's `rumur`.
 | `make signoff` | every level built to GDS, then sign-off of every level and the own checks (hours) |
 
 CI runs `.ci/run`, which installs what it needs and calls `make test`.
+
+To start the top while a partition still routes, write its views from the
+tree stage with `make abstracts ABSTRACT_STAGE=4_cts` (into `views_cts`) and
+name them with `SRU_ROUTER_VIEWS` or `SRU_SLICE_VIEWS` on every later `make`
+of the top. The top's ECO, finish and GDS always take the final views.
 
 The specification is in `doc/` (start with `doc/specification.rst`), the run
 records in `runs/`, and the open items in `signoff/pending`.
