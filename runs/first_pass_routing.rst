@@ -59,10 +59,10 @@ pass      violations   time
 2         stopped      
 ========= ============ ==========================================
 
-So the wires stay, but any change costs the router's first passes over the
-whole block, and metal-spacing violations on M1 and M2 stay where the new
-cells went. On the router that would be about 90 minutes before any
-violation of the route stage itself is worked on. The ECO stage therefore
+So the wires stay, but each of the first two passes after a change of 11
+cells took as long as a first pass of the route stage, and metal-spacing
+violations on M1 and M2 stayed where the new cells went. On the router the
+route stage's first three passes took 86 minutes. The ECO stage therefore
 repairs only a database that the route stage left clean, and keeps any
 other as routed, saying so in its summary. The router's and the top's
 misses of this pass go to their next routing instead.
@@ -70,8 +70,10 @@ misses of this pass go to their next routing instead.
 Router to GDS (run 23)
 ----------------------
 
-``make build/sru_router/base/final.gds`` at 01c0d5f (8 threads), from the
-global route of runs 19 and 20 (766a13c), then the views. Detailed routing
+``make build/sru_router/base/final.gds`` (8 threads) from the global route of
+runs 19 and 20 (766a13c), then the views. The route stage was started at
+b0796be with ``ROUTE_ITERATIONS=8``, the default that 01c0d5f then
+committed; the ECO, finish and GDS ran at 6753f6c. Detailed routing
 repeated run 20's passes exactly and stopped after the ninth, at 675
 violations, in 2 h 37 min (slower than run 20 because the machine was
 shared for part of it):

@@ -264,7 +264,7 @@ run. The records explain each run.
      - Top level, first clock tree against the partitions
    * - 23
      - sru_router
-     - 01c0d5f
+     - 6753f6c
      - GDS and views (route stage stopped after 9 passes; ECO not run)
      - -127.3
      - -24,617.3

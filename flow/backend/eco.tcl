@@ -18,10 +18,11 @@ set ::clock_tree_built 1
 read_constraints
 report_stage 5_eco_before
 
-# Any repair needs detailed routing again, whose first three passes rework
-# the whole block whatever the change (about 90 minutes on the router). A
-# database that the route stage left with violations goes back to that
-# stage instead, so here it is kept as routed.
+# Any repair needs detailed routing again. On the routed slice, with 11 new
+# cells, each of its first two passes took as long as a first pass of the
+# route stage; on the router the route stage's first three passes took 86
+# minutes. A database that the route stage left with violations goes back
+# to that stage instead, so here it is kept as routed.
 set before [lindex [route_violations $out_dir/reports/5_route_drc.rpt] 0]
 if {$before > 0} {
   file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
