@@ -57,7 +57,7 @@ $$(OUT_$(1))/final.odb: $$(OUT_$(1))/final.md5
 # Stream the DEF with the kit's cell GDS. The technology file names its
 # LEFs relative to the DEF's folder, or KLayout drops the vias with only a
 # warning. The register file has no GDS, so its cell may stay empty.
-$$(OUT_$(1))/final.gds: $$(OUT_$(1))/final.odb $(CELL_GDS) $$(EXTRA_GDS_$(1))
+$$(OUT_$(1))/final.gds: $$(OUT_$(1))/final.odb $(CELL_GDS) $$(EXTRA_GDS_$(1)) $$(STREAM_$(1))
 	@rm -f $$@
 	@echo "flow: $(1)/$(VARIANT) gds started"
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
@@ -65,7 +65,7 @@ $$(OUT_$(1))/final.gds: $$(OUT_$(1))/final.odb $(CELL_GDS) $$(EXTRA_GDS_$(1))
 	@set -o pipefail; GDS_ALLOW_EMPTY='fakeregfile_128x64' $(KLAYOUT) -zz -rd design_name=$(1) \
 	  -rd in_def=$$(OUT_$(1))/final.def -rd in_files="$(CELL_GDS) $$(EXTRA_GDS_$(1))" -rd seal_file="" \
 	  -rd out_file=$$@ -rd tech_file=$$(OUT_$(1))/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $$(OUT_$(1))/logs/6_gds.log
+	  -r $$(or $$(STREAM_$(1)),$(FLOW_HOME)/util/def2stream.py) 2>&1 | tee $$(OUT_$(1))/logs/6_gds.log
 	@if grep -qi "error\|warn.*via" $$(OUT_$(1))/logs/6_gds.log; then echo "flow: $(1) GDS stream has errors or lost vias"; rm -f $$@; exit 1; fi
 	@test -s $$@ && echo "flow: $(1)/$(VARIANT) gds done"
 
@@ -83,4 +83,7 @@ SETTINGS_sru := flow/sru/setup.tcl flow/sru/$(VARIANT).tcl
 EXTRA_LEFS_sru = $(SRU_SLICE_VIEWS)/sru_slice.lef $(SRU_ROUTER_VIEWS)/sru_router.lef
 EXTRA_GDS_sru = $(BUILD)/sru_slice/$(VARIANT)/final.gds $(BUILD)/sru_router/$(VARIANT)/final.gds
 ROUTE_GLOBAL_sru := flow/sru/crossings.tcl
+# The partitions' GDS carry the kit's cells too: stream so that each cell is
+# drawn once
+STREAM_sru := flow/lib/stream_gds.py
 $(eval $(call backend_rules,sru))

@@ -201,3 +201,64 @@ The block holds 95,707 placed cells in the final databases (four slices of
 No whole sign-off run of the top was made in this pass: the top reached
 GDS at its end, and drc alone took 34 minutes on the slice, which covers an
 eighth of the die's area.
+
+Sign-off of the routed top (run 25)
+-----------------------------------
+
+``signoff run signoff/sru.toml`` on run 25 at e595bf7 with the checks in two
+parts, because the deck takes most of a top's time: every check but drc
+(``--only ... -j 4``, 53 minutes), and drc alone (``--only drc -j 3``, 2 h
+10 min on 94 of the die's 470 windows). Neither part is recorded in the
+sign-off record, which takes only a whole run. ``patience = 4`` in
+``signoff/sru.toml`` allows the top's tools four times a partition's
+time-outs.
+
+Fifteen checks failed only on pending rows under which nothing failed any
+more (gatesim, equiv, rtl, crossings, placement, macros, grid, antenna,
+power, corners, parasitics, clocks, sdc, constrained, exceptions), and those
+rows are removed. The real misses:
+
+=========== =====================================================================
+check       miss
+=========== =====================================================================
+structure   31 unread APB inputs: ``apb_paddr[1:0]`` (word addresses) and ``apb_pwdata[31:3]`` (no writable field is wider than three bits); by design, now an [[allow]] entry, and ``--only structure`` then passes
+routing     510 violations and 231 shorts: 216 on M2 to M4 among the top's own cells at x = 150 to 300 um, 282 on M6 and M7 over slices 0 and 2
+ir          5.39% on VDD (37.7 mV at u_slice2) and 4.42% on VSS, against 2.0%
+lvs         sru_slice and sru_router not drawn as in their own GDS, so nothing was traced
+drc         5,386 markers in 8 judged rules on 94 windows (M4 width, spacing and bends, 5,372 of them), and the same two cells as lvs
+slack       setup -126.8 ps (scan_out[32]) and -37.8 ps (the top's own u_control); hold -26.0 ps at SS (regw_ready into the router) and -20.6 ps at FF (tile inputs into the slices)
+electrical  43 pins over the slew limit at SS (worst 396.9 ps); 2,136 ports reach a partition's pin with no buffer at the top
+levels      the router fails (run 23); the slice's record was older than an RTL change in the router's queue, which its run also reads
+=========== =====================================================================
+
+Its figures: power 202.2 mW on the workload at TT (each slice counted at
+the 40.76 mW of its own run, the router at 24.14 mW), clock skew 94.0 ps,
+port skew 29.5 ps, 304,067 um of wire, coverage 99.7% of lines and 99.2% of
+branches, mutants 96.7% and 90.0%.
+
+The slice's whole run was made again (``signoff run signoff/sru_slice.toml
+-j 4 --record``, on its final database of runs 15 and 24): SIGNOFF PASS, with
+the same figures in ``runs/signoff.csv``.
+
+Two causes were read from the reports:
+
+- **The partitions' cells.** Each partition's GDS carries the kit's cells
+  it uses, and the flow's stream script reads every file into one layout
+  with KLayout's default, which adds a second cell's shapes to a cell of the
+  same name. In the top's GDS every kit cell, and every generated via cell,
+  was drawn up to three times, so the partitions' cells no longer matched
+  their own GDS (the shapes inside sru_slice counted 252,097 on layer 1
+  against 84,045 in the slice's GDS). ``flow/lib/stream_gds.py`` now streams
+  the top so that each file's cell overwrites the one before, and the top's
+  GDS was streamed again from the same DEF: the two partitions' cells then
+  count the same shapes as their own GDS on every layer. The judged M4
+  markers lie all over the die, inside the slices too, whose own deck run
+  is clean; they are read again on the new GDS.
+- **The drop.** The voltage report has one node for each partition, and
+  the five lowest nodes of the die are the five partitions' nodes (slice 2
+  at 662.3 mV, slice 3 at 663.4 mV, the router at 688.2 mV). A slice's
+  58 mA entering at one node goes through one M6 to M7 via array, while the
+  top's own cells read at most 11.5 mV (1.6%), and those at a register
+  file, which the analysis also feeds at one node. Whether a drop measured
+  this way stands for the partitions' spread supply pins is not settled;
+  the row stays open with the figure.

@@ -2,6 +2,8 @@
 include = "signoff/sru.limits.toml"
 name = "sru-$variant"
 design = "designs/sru.json"
+# The top reads the whole die: its decks and timing take several times a partition's time-outs
+patience = 4
 
 [vars]
 variant = "base"
@@ -84,3 +86,9 @@ reason = "control word held from the toggled request until its acknowledge; the 
 scheme = "qualified"
 from = ["u_control.held_word[*]_reg", "u_control.held_error_reg"]
 reason = "status word held by the core until the APB side has taken it on the synchronized acknowledge"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "word addresses ignore apb_paddr[1:0], and the widest writable field is ERROR's three bits, so apb_pwdata[31:3] has no register to reach (interface specification, Ports and Registers)"
