@@ -328,6 +328,19 @@ proc repair {args} {
   }
 }
 
+# Hold repair. A level that lists hold_delay_cells lets the repair use
+# those delay buffers, which the platform's *xp* pattern bars elsewhere;
+# they give more delay per cell than BUFx2, so fewer cells and nets.
+proc repair_hold {margin percent} {
+  if {[info exists ::hold_delay_cells]} {
+    unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  }
+  repair repair_timing -hold -hold_margin $margin -max_buffer_percent $percent
+  if {[info exists ::hold_delay_cells]} {
+    set_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
+  }
+}
+
 # Overflow of the last congestion table in a global router's log, as
 # greatest horizontal, greatest vertical and total
 proc route_overflow {file} {

@@ -104,7 +104,7 @@ repair repair_design
 step "design repaired"
 repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns_percent
 step "setup repaired"
-repair repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 step "hold repaired"
 
 # Legalize the repair cells and join them to the supplies

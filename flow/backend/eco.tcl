@@ -68,7 +68,7 @@ if {$level eq "sru"} {
 # global route (RSZ-0074), whose guides then broke detailed routing.
 global_route -start_incremental
 repair repair_design
-repair repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+repair_hold 0 5
 
 # Legalize only the new and resized cells. Moving any other cell would put
 # its pins under wires that are not torn up.

@@ -49,7 +49,7 @@ step "design repaired"
 
 estimate_parasitics -global_routing
 repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns_percent
-repair repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_hold $hold_margin $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
 tee -file $out_dir/reports/5_route_global_congestion.rpt -append [list global_route -end_incremental -allow_congestion -verbose \

@@ -136,6 +136,7 @@ namespace eval restitch {
           lappend order [lindex $member 1]
         }
       }
+      set order [end_near_outlet $order $outlet]
       incr before [crossings $flops]
       incr after [crossings $order]
 
@@ -154,6 +155,45 @@ namespace eval restitch {
     }
     puts "restitch: [dict size $chains] chains, leaf crossings $before before and $after after"
     write_reports $folder $orders
+  }
+
+  # End the chain at the flop nearest its outlet, so that the last flop's
+  # wire to scan_out stays short: that flop's leaf goes last, and the flop
+  # last within it. Ranked by mean position alone, a leaf that spans the
+  # block could end the chain far from its pin (the router's scan_out[0]
+  # missed setup by 127 ps in functional mode on such a wire, run 23).
+  proc end_near_outlet {order outlet} {
+    if {[string match *dbBTerm* $outlet]} {
+      set box [lindex [[lindex [$outlet getBPins] 0] getBoxes] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [[$outlet getInst] getLocation] x y
+    }
+    set nearest ""
+    set best 0
+    foreach flop $order {
+      lassign [$flop getLocation] fx fy
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $flop
+        set best $distance
+      }
+    }
+    set last_leaf [[$nearest findITerm CLK] getNet]
+    set rest {}
+    set tail {}
+    foreach flop $order {
+      if {$flop eq $nearest} {
+        continue
+      }
+      if {[[$flop findITerm CLK] getNet] eq $last_leaf} {
+        lappend tail $flop
+      } else {
+        lappend rest $flop
+      }
+    }
+    return [concat $rest $tail [list $nearest]]
   }
 
   # Steps of a chain whose two flops hang on different clock nets

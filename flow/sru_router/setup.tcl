@@ -5,7 +5,10 @@ set top_module sru_router
 # Routing and power layers of a partition
 set min_routing_layer M2
 set max_routing_layer M6
-set min_clock_layer M4
+# Clock wires on M5 and M6. On M4 and up, the routed tree detoured through
+# M4 (78% used at global route) and its flops spread over 110 ps, against
+# 51 ps on the tree stage's estimate, which takes M5 (run 23).
+set min_clock_layer M5
 set power_pin_layer M6
 
 # Global placement target density
@@ -14,3 +17,7 @@ set place_density 0.62
 # Clock gates whose registers capture the shader's late regw_ready. The
 # tree clocks them about 40 ps early, and the cts stage delays them.
 set late_clock_gates {u_queue.u_out_clock_gate.u_icg}
+
+# Hold repair may use the kit's delay buffers: the router's hold buffers
+# were 8,313 of its 36,588 cells, all BUFx2 (run 23)
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
