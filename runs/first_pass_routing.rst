@@ -243,17 +243,23 @@ the same figures in ``runs/signoff.csv``.
 Two causes were read from the reports:
 
 - **The partitions' cells.** Each partition's GDS carries the kit's cells
-  it uses, and the flow's stream script reads every file into one layout
-  with KLayout's default, which adds a second cell's shapes to a cell of the
-  same name. In the top's GDS every kit cell, and every generated via cell,
-  was drawn up to three times, so the partitions' cells no longer matched
-  their own GDS (the shapes inside sru_slice counted 252,097 on layer 1
-  against 84,045 in the slice's GDS). ``flow/lib/stream_gds.py`` now streams
-  the top so that each file's cell overwrites the one before, and the top's
-  GDS was streamed again from the same DEF: the two partitions' cells then
-  count the same shapes as their own GDS on every layer. The judged M4
-  markers lie all over the die, inside the slices too, whose own deck run
-  is clean; they are read again on the new GDS.
+  it uses and the via cells that its own DEF generated, and the flow's
+  stream script reads every file into one layout with KLayout's default,
+  which adds a second cell's shapes to a cell of the same name. In the
+  top's GDS every kit cell inside a partition was drawn up to three times
+  (the shapes inside sru_slice counted 252,097 on layer 1 against 84,045 in
+  the slice's GDS), and ``VIA_VIA45_1_2_58_58``, which the top's DEF and the
+  router's both generate with different M4 enclosures (0.48 x 0.384 um at
+  the top, 0.416 x 0.096 um in the router), took the shapes of both, in
+  every partition that uses it. A first fix that let each file's cell
+  overwrite the one before matched the partitions' cells (lvs: 0 cells
+  differ) but gave the top's vias the router's enclosure (lvs: 1,056 wires
+  and vias of the database missing from the GDS, 7 shorts). The stream
+  script ``flow/lib/stream_gds.py`` now reads the kit's files once, copies
+  each partition's top cell into the DEF's empty cell, takes kit cells from
+  the kit and copies the partition's other cells under its name as a
+  prefix. The two partitions' cells then hold the same shapes as their own
+  GDS on every layer, and the top keeps its own via cells.
 - **The drop.** The voltage report has one node for each partition, and
   the five lowest nodes of the die are the five partitions' nodes (slice 2
   at 662.3 mV, slice 3 at 663.4 mV, the router at 688.2 mV). A slice's
@@ -262,3 +268,9 @@ Two causes were read from the reports:
   file, which the analysis also feeds at one node. Whether a drop measured
   this way stands for the partitions' spread supply pins is not settled;
   the row stays open with the figure.
+
+On the GDS streamed again, ``signoff run signoff/sru.toml --only lvs``: the
+cells and every wire, via and pin of the database match, the 2,421 ports
+carry their labels, no net is open, and 7 shorts remain where the route
+stage left its violations (VDD to VSS to two signal nets, two of the
+``tile2_ld_data`` wires, and five more pairs).
