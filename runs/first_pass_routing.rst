@@ -274,3 +274,10 @@ cells and every wire, via and pin of the database match, the 2,421 ports
 carry their labels, no net is open, and 7 shorts remain where the route
 stage left its violations (VDD to VSS to two signal nets, two of the
 ``tile2_ld_data`` wires, and five more pairs).
+
+``--only drc`` on the same GDS (``-j 4``, 39 minutes, the same 94 windows):
+16 markers in 5 judged rules, against 5,386 in 8 rules on the GDS of the
+old stream. The M4 width, spacing and bend markers over the whole die came
+from the via cell that held two enclosures. Left: 10 of M7 spacing at x =
+375 to 383 um and single markers of M4, M5, V4 and V5 spacing at (195, 86)
+um, where the route stage left its violations.
