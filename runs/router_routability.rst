@@ -58,3 +58,74 @@ form routed each new buffer incrementally, after which repair stopped with
 EST-0104 (inconsistent parasitics state); its second routed the level again
 and lost routes to pins (EST-0026). The stage was returned to the tree
 stage's balancing alone.
+
+Run 26 to GDS
+-------------
+
+``make build/sru_router/base/final.gds`` and the views, in the trial folder
+from the global route above (c2a849d, 8 threads), then moved into the
+build folder in place of run 23. Detailed routing converged for the first
+time on the router, violations after each pass:
+
+========= ======== ======== ======== ======== ======== ======== ======== ========
+pass 0    1        2        3        4        5        6        7        8
+========= ======== ======== ======== ======== ======== ======== ======== ========
+24,776    7,064    5,929    409      49       9        4        4        0
+========= ======== ======== ======== ======== ======== ======== ======== ========
+
+in 1 h 38 min (run 20: 38,184 after the first pass and 192 after twenty, in
+about 4 hours). Since the route was clean, the ECO stage repaired on the
+route's SPEF: 29 cells added or resized, 26 nets torn up and 57 left
+without wires, and its detailed route went 1,042, 62, 32, 3, 3, 0 in 28
+minutes. The finish stage's own timing:
+
+.. code-block:: text
+
+   setup WNS -99.4 ps, TNS -27884.0 ps, worst slack -99.4 ps (slow)
+   hold WNS -8.7 ps, TNS -8.7 ps, worst slack -8.7 ps (fast); hold WNS 0.0 ps (slow)
+   clock insertion at the flops 341.9 ps mean, 310.6 to 400.0 ps (slow, late), spread 89.4 ps over 7466 flops
+   cells 31842, SLVT 275 (0.9%), hold buffers 3547
+   utilization 61.7% (cells 5381.2 um2, macros 0.0 um2)
+
+Before the ECO, hold was met (+2.1 ps); the ECO's slew repairs left one
+endpoint at -8.7 ps on the extracted wires. Every failing setup path starts
+at ``regw_ready``: on routed wires it loses 99.4 ps where global route
+estimated 61.5. The LEF written from the final database is the same file as
+run 23's, so the top's wires over the router stay valid.
+
+.. image:: pictures/sru_router_base_routed.png
+
+Sign-off of run 26
+------------------
+
+``signoff run signoff/sru_router.toml -j 8 --record`` (21 minutes): SIGNOFF
+FAIL, but routing, drc (0 judged markers on 36 of 114 windows) and lvs now
+pass, and only their stale pending rows failed, which are removed. The
+misses left:
+
+=========== =====================================================================
+check       miss
+=========== =====================================================================
+slack       setup -98.4 ps at SS and -31.2 ps at TT, 564 endpoints, all from ``regw_ready``; hold -8.7 ps at FF on one scan input (``u_queue.g_entry[0].stored[247]_reg/SI``)
+clocks      one clock pin (``read_context[24]_reg/CLK``) at 84.4 ps of slew at TT, against 60 ps; port-register skew 31.2 ps passes
+electrical  10 pins over the slew limit at SS (worst ``unpack_enable[13]_reg/D``, 354.1 ps), 7 at FF
+=========== =====================================================================
+
+Its figures (``runs/signoff.csv``): setup -98.4 ps, hold -8.7 ps, IR drop
+0.42%, power 21.5 mW, clock skew 84.0 ps, 407,097 um of wire, coverage 100%
+of lines and 98.4% of branches.
+
+The project's own checks on run 26: scan shift through all 20 chains passes
+(``make check-scan-shift LEVEL=sru_router SCAN_SHIFT_STAGE=final``, 176 s);
+SLVT 0.9% of 31,842 cells; flop skew 89.4 ps, within the 94 ps limit, where
+run 23 had 102.0 ps. Flat timing with the top of run 25 (90,978 cells):
+setup -48.8 ps at SS in functional mode (the worst at
+``u_router/unpack_enable[13]_reg/D``), hold -20.1 ps (func) and -31.7 ps
+(shift) at FF; the router's flops arrive up to +87.5 ps after the top's
+own, against 47 ps, since the top's tree was balanced against run 23's
+tree-stage views.
+
+Next for the router: the ``regw_ready`` select (a buffer tree built for
+timing from the pin, or a floorplan that puts the pin among its output
+registers' span), the read-context registers' clock slew and data slews,
+and an ECO that keeps hold.

@@ -295,3 +295,14 @@ run. The records explain each run.
      - 429 routing
      - 18,275 cells (own logic)
      - Top to GDS (run 25)
+   * - 26
+     - sru_router
+     - c2a849d
+     - GDS and views (route stage clean after 9 passes, ECO clean)
+     - -99.4
+     - -27,884.0
+     - -8.7
+     - 0
+     - 0 routing, 0 deck
+     - 61.7%, 31,842 cells
+     - Router: fewer hold cells, clock on M5 and M6, chains that end at their pins

@@ -4,19 +4,19 @@ sru_router-base,bench_free_quad_latency,9
 sru_router-base,bench_quads_per_kcycle,1000
 sru_router-base,bench_window_end_ns,4252
 sru_router-base,bench_window_start_ns,480
-sru_router-base,cell_area_um2,5625.01
+sru_router-base,cell_area_um2,5381.22
 sru_router-base,core_area_um2,8727
 sru_router-base,die_area_um2,9437.34
 sru_router-base,excepted_endpoints,4
 sru_router-base,exceptions,4
-sru_router-base,hold_slack_ns,-0.023921
+sru_router-base,hold_slack_ns,-0.008673
 sru_router-base,max_delays_ns,21.886
 sru_router-base,period_ns,0.943
-sru_router-base,power_mw,24.138
-sru_router-base,setup_slack_ns,-0.126893
+sru_router-base,power_mw,21.5056
+sru_router-base,setup_slack_ns,-0.098421
 sru_router-base,synth_cells,25308
 sru_router-base,timed_endpoints,32276
-sru_router-base,wire_length_um,460876
+sru_router-base,wire_length_um,407097
 sru_slice-base,bench_cycles,5760
 sru_slice-base,bench_free_quad_latency,9
 sru_slice-base,bench_quads_per_kcycle,1000

@@ -12,17 +12,22 @@ register-file macros on a die of 462 x 96 um.
 
 ![Routed bank slice, 126 x 43.2 um, with its register files on the left and its pins on the right](runs/pictures/sru_slice_base_routed.png)
 
-![Routed sample router, 187.9 x 50.2 um, routed on M2 to M6 from edge to edge](runs/pictures/sru_router_base_routed.png)
+![Routed sample router (run 26), 187.9 x 50.2 um, routed clean on M2 to M6](runs/pictures/sru_router_base_routed.png)
 
 ![Routed top: the partitions drawn as outlines, the top's own logic under the router, and the tile wires across the slices](runs/pictures/sru_base_routed.png)
 
 The design is not signed off. The bank slice is routed to GDS and its whole
-sign-off run gives SIGNOFF PASS at 5b945d0 (setup +2.2 ps, hold +4.4 ps, 0 DRC,
-IR drop 0.70%). The router is routed to GDS and its whole sign-off run fails
-(run 23: setup -126.9 ps, hold -23.9 ps, 664 routing violations left, 44 deck
-violations, 49 shorts, 436 pins over the slew limit, IR drop 0.48%). The top is routed to GDS on the partitions' final views (run 25:
--129.0 ps setup and -19.7 ps hold in the flow's own timing, 429 routing
-violations left), without a whole sign-off run yet.
+sign-off run gives SIGNOFF PASS (run 15, run again in this pass: setup
++2.2 ps, hold +4.4 ps, 0 DRC, IR drop 0.70%). The router routes clean to GDS
+(run 26: 0 routing violations, 0 deck markers, no short), and its whole
+sign-off run fails on timing alone: setup -98.4 ps from the shader's
+`regw_ready`, hold -8.7 ps on one scan input, one clock pin's slew and 10
+data slews.
+The top is routed to GDS on the partitions' final views (run 25), and every
+check of its sign-off ran on it, with drc apart: 510 routing violations,
+16 deck markers on 94 windows and 7 shorts where the route stage left
+violations, setup -126.8 ps (the router's scan output) and hold -26.0 ps,
+IR drop 5.39% against 2.0%, and 2,136 ports with no buffer at the top.
 Every miss stands in `signoff/pending` (see Status). The RTL is frozen at
 commit 766a13c, and a later RTL change needs a reason from a report, a
 review finding or a failing test.
@@ -39,13 +44,13 @@ review finding or a failing test.
 | placed slack at SS, router | no worse than -47 ps | +51.4 ps | run 7, 2f9b98a |
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +2.2 ps setup (SS), +4.4 ps hold (FF) | sign-off run of run 15, 8315be9 |
-| clock, router | 943 ps at SS with OCV, hold at FF | -126.9 ps setup (SS), -23.9 ps hold (FF), 583 endpoints missing | sign-off run of run 23, 678c260 |
-| clock, top | 943 ps at SS with OCV, hold at FF | -129.0 ps setup (SS), -19.7 ps hold (FF) in the flow's timing on the final views; flat: -96.2 ps setup, -26.0 ps hold | run 25, 6753f6c; `make check-flat-timing` |
+| clock, router | 943 ps at SS with OCV, hold at FF | -98.4 ps setup (SS, 564 endpoints, all from `regw_ready`), -8.7 ps hold (FF, one endpoint) | sign-off run of run 26, c2a849d |
+| clock, top | 943 ps at SS with OCV, hold at FF | -126.8 ps setup (SS, the router's scan output), -26.0 ps hold (SS) in the sign-off of run 25 on run 23's router views; flat with run 26's router: -48.8 ps setup, -31.7 ps hold | sign-off of run 25 at e595bf7; `make check-flat-timing` |
 | utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
-| Vt mix | SLVT at most 25% of cells | slice 0.4%, router 0.7%, top 2.8% (final) | `make check-vt`, runs 15, 23 and 25 |
-| size | about 110,000 placed cells | 95,707 in the final databases | runs 15, 23 and 25 |
-| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.48% | sign-off runs of runs 15 and 23 |
-| layers | partitions to M6, top to M7 | slice routed on M2 to M6 with 0 DRC violations; router on M2 to M6 with 664 routing and 44 deck violations left | sign-off runs of runs 15 and 23 |
+| Vt mix | SLVT at most 25% of cells | slice 0.4%, router 0.9%, top 2.8% (final) | `make check-vt`, runs 15, 26 and 25 |
+| size | about 110,000 placed cells | 90,961 in the final databases | runs 15, 26 and 25 |
+| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.42%, top 5.39% (each partition fed at one node of the analysis) | sign-off runs of runs 15, 26 and 25 |
+| layers | partitions to M6, top to M7 | slice and router routed on M2 to M6 with 0 routing and 0 deck violations; top to M7 with 510 routing violations and 16 deck markers left | sign-off runs of runs 15, 26 and 25 |
 | second revision | kept pins unmoved | not yet built | |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
@@ -57,31 +62,34 @@ Murphi models (`make model`), the RTL of every level, the self-checking
 testbench with its ten runs, the constraints of every level in both modes,
 synthesis, scan replacement and stitching, the floorplan, power grid and
 placement of every level, every level through clock tree, routing, ECO,
-fill and GDS (the router and the top with routing violations left), whole sign-off runs of the slice (pass) and the router
-(fail), and every own check on the final databases. `make signoff` rebuilds every level
+fill and GDS (the slice and the router routed clean, the top with routing
+violations left), whole sign-off runs of the slice (pass) and the router
+(fail, on timing), every check of the top's sign-off (drc run apart), and
+every own check on the final databases. `make signoff` rebuilds every level
 to GDS and runs sign-off and the own checks. CI also runs coverage at every
 level and every own check on a broken input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The router: its whole sign-off run fails (run 23). It is a routing-bound
-  level (70.7% of M2 and 73.7% of M4 used at global route), and its route
-  stage stops after 9 passes with 664 violations left, which give 44 deck
-  violations and 49 shorts. Its slews (436 pins over the limit), its hold
-  buffers (8,313, from a 102 ps flop spread) and three path classes need
-  work: scan outputs in functional mode (-126.9 ps), the result register's
-  clock gate, and `regw_ready` to the output registers (-84.5 ps).
-- The top: routed to GDS (run 25) with 429 routing violations left, -129.0
-  ps of setup from the router's scan output and -19.7 ps of hold on tile
-  inputs into the slices. Its whole sign-off run is still to be made.
-- The ECO stage repairs only a database that routed clean: on the routed
-  slice, each of its detailed-routing passes took as long as the route
-  stage's first ones (run 24).
-- Flat timing and cross-level skew fail on the router's and the top's
-  misses above (`make check-flat-timing`, `make check-clock-skew`).
-- The block's size, 95,707 placed cells against about 110,000, because the
-  slice needs far fewer cells than its estimate; no logic is added to
-  reach a size.
+- The router (run 26): setup -98.4 ps from the shader's `regw_ready`, which
+  reaches about 600 output-register selects through four wire buffers and
+  a two-stage tree; hold -8.7 ps on one scan input after the ECO's slew
+  repairs; one clock pin at 84.4 ps of slew at TT; 10 data pins over the
+  slew limit.
+- The top (run 25): 510 routing violations and 231 shorts (16 deck markers
+  on 94 windows, 7 shorts in lvs); setup -126.8 ps from the router's scan
+  output on run 23's views and -37.8 ps in its own `u_control`; hold
+  -26.0 ps from `regw_ready` into the router and -20.6 ps on tile inputs
+  into the slices; 2,136 ports with no buffer at the top; IR drop 5.39%,
+  where the analysis feeds each partition at one node; no whole run
+  recorded. Its tree is still balanced against run 23's tree-stage views,
+  and it is to be timed and checked again on run 26's.
+- Flat timing and cross-level skew fail (`make check-flat-timing`: setup
+  -48.8 ps, hold -31.7 ps; `make check-clock-skew`: the top's flops 100.5
+  ps, the router's offset +87.5 ps).
+- The block's size, 90,961 placed cells against about 110,000, because the
+  slice needs far fewer cells than its estimate and the router's hold cells
+  fell from 8,313 to 3,547; no logic is added to reach a size.
 - The second revision.
 
 Known weaknesses: three mutants survive the bench, and in each the
