@@ -129,3 +129,16 @@ Next for the router: the ``regw_ready`` select (a buffer tree built for
 timing from the pin, or a floorplan that puts the pin among its output
 registers' span), the read-context registers' clock slew and data slews,
 and an ECO that keeps hold.
+
+The top on run 26's router
+--------------------------
+
+The router's LEF is unchanged, so the top of run 25 stands as routed; its
+GDS was streamed again with run 26's router GDS. ``signoff run
+signoff/sru.toml --only slack,lvs -j 8`` (7 minutes): the router's scan
+output no longer misses (it did by 126.8 ps on run 23's views). Setup
+-37.8 ps at SS in the top's own ``u_control`` (100 endpoints, as on run
+23's views). Hold -33.7 ps at SS, -29.1 ps at TT and -24.2 ps at FF, all
+from the ``regw_ready`` port into the router, whose flops arrive up to
+87.5 ps after the top's own: the top's tree is balanced against run 23's
+tree-stage views. lvs: the same 7 routing shorts, and nothing else.

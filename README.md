@@ -26,7 +26,7 @@ data slews.
 The top is routed to GDS on the partitions' final views (run 25), and every
 check of its sign-off ran on it, with drc apart: 510 routing violations,
 16 deck markers on 94 windows and 7 shorts where the route stage left
-violations, setup -126.8 ps (the router's scan output) and hold -26.0 ps,
+violations, setup -37.8 ps and hold -33.7 ps (on run 26's router views),
 IR drop 5.39% against 2.0%, and 2,136 ports with no buffer at the top.
 Every miss stands in `signoff/pending` (see Status). The RTL is frozen at
 commit 766a13c, and a later RTL change needs a reason from a report, a
@@ -45,7 +45,7 @@ review finding or a failing test.
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +2.2 ps setup (SS), +4.4 ps hold (FF) | sign-off run of run 15, 8315be9 |
 | clock, router | 943 ps at SS with OCV, hold at FF | -98.4 ps setup (SS, 564 endpoints, all from `regw_ready`), -8.7 ps hold (FF, one endpoint) | sign-off run of run 26, c2a849d |
-| clock, top | 943 ps at SS with OCV, hold at FF | -126.8 ps setup (SS, the router's scan output), -26.0 ps hold (SS) in the sign-off of run 25 on run 23's router views; flat with run 26's router: -48.8 ps setup, -31.7 ps hold | sign-off of run 25 at e595bf7; `make check-flat-timing` |
+| clock, top | 943 ps at SS with OCV, hold at FF | -37.8 ps setup (SS, its own `u_control`), -33.7 ps hold (SS, `regw_ready` into the router) in sign-off on run 26's router views; flat: -48.8 ps setup, -31.7 ps hold | `--only slack` on run 25 with run 26's router, dde2aa1; `make check-flat-timing` |
 | utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
 | Vt mix | SLVT at most 25% of cells | slice 0.4%, router 0.9%, top 2.8% (final) | `make check-vt`, runs 15, 26 and 25 |
 | size | about 110,000 placed cells | 90,961 in the final databases | runs 15, 26 and 25 |
@@ -77,13 +77,12 @@ Open, each with its figure in `signoff/pending`:
   repairs; one clock pin at 84.4 ps of slew at TT; 10 data pins over the
   slew limit.
 - The top (run 25): 510 routing violations and 231 shorts (16 deck markers
-  on 94 windows, 7 shorts in lvs); setup -126.8 ps from the router's scan
-  output on run 23's views and -37.8 ps in its own `u_control`; hold
-  -26.0 ps from `regw_ready` into the router and -20.6 ps on tile inputs
-  into the slices; 2,136 ports with no buffer at the top; IR drop 5.39%,
-  where the analysis feeds each partition at one node; no whole run
-  recorded. Its tree is still balanced against run 23's tree-stage views,
-  and it is to be timed and checked again on run 26's.
+  on 94 windows, 7 shorts in lvs); on run 26's router views, setup -37.8
+  ps in its own `u_control` and hold -33.7 ps from `regw_ready` into the
+  router, whose flops arrive up to 87.5 ps after the top's own (its tree is
+  still balanced against run 23's tree-stage views); 2,136 ports with no
+  buffer at the top; IR drop 5.39%, where the analysis feeds each
+  partition at one node; no whole run recorded.
 - Flat timing and cross-level skew fail (`make check-flat-timing`: setup
   -48.8 ps, hold -31.7 ps; `make check-clock-skew`: the top's flops 100.5
   ps, the router's offset +87.5 ps).
