@@ -12,7 +12,10 @@ set macro_clock_advance 60
 
 # Repair margins in ps. The hold margin covers the few picoseconds by
 # which a partition's hold reads worse in flat timing than alone.
-set setup_margin 0
+# The router's routed wires read slower than its global-route estimate: its
+# worst path went from -21.6 ps after the global-route repair to -40.1 ps
+# once routed and extracted (run 28), so its repairs aim 15 ps higher.
+set setup_margin [dict get {sru_slice 0 sru_router 15 sru 0} $::env(LEVEL)]
 set hold_margin 10
 
 # Slew and capacitance repairs aim this many percent under the limits,
@@ -36,6 +39,7 @@ set cap_margin 20
 # ahead of the mean. At 20 um a leaf reached 70 um.
 set clock_cluster_size 12
 set clock_cluster_diameter 14
+
 
 # Hold repair may add buffers up to this share of the cells, since every
 # scan shift path and port input needs some
@@ -385,6 +389,18 @@ proc repair_hold {margin percent} {
   }
 }
 
+# Setup repair. Scan flops are barred with the platform's SDF* pattern, so
+# repair could not size them, and the router's output selects (SDFHx1, 37
+# loads behind one buffer) set its worst path at global route (run 32). The
+# larger scan flops of the first Vt are free while setup is repaired.
+set setup_sized_flops {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+proc repair_setup {margin tns_percent} {
+  set flops [get_lib_cells [lmap cell $::setup_sized_flops {string cat */ $cell}]]
+  unset_dont_use $flops
+  repair repair_timing -setup -setup_margin $margin -skip_last_gasp -repair_tns $tns_percent
+  set_dont_use $flops
+}
+
 # Every instance's cell, to tell later which ones a repair added or resized
 proc cell_masters {} {
   set masters {}
@@ -426,4 +442,123 @@ proc route_overflow {file} {
     error "flow: no congestion table in $file"
   }
   return $overflow
+}
+
+# Split each clock gate that drives more than max_sinks registers into
+# gates of at most max_sinks each, over groups of nearby registers, each
+# gate placed at its group's centre. The tree builder hangs a whole subtree
+# under a gate and then balances the gates' pins, so a gate over a wide
+# group is clocked early by that subtree's depth, and its enable has that
+# much less of the cycle. In run 28 the router's result gate (534 registers
+# over 103 um) was clocked 178 ps into the tree against 342 ps at its
+# registers, and its enable from res_valid missed setup by 40.1 ps; the
+# output word gates (566 over 175 um) came at 146 ps and missed by 34.1 ps.
+# Each new gate shares the first one's clock, enable and test enable, so
+# the function is unchanged (sign-off's logic check takes cloned gates).
+proc split_clock_gates {max_sinks} {
+  set block [ord::get_db_block]
+  set added 0
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set gated [$output getNet]
+    if {$gated eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $max_sinks} continue
+    set groups [split_sink_group $sinks $max_sinks]
+    incr split
+    set index 0
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+      }
+      set x [expr {int($sum_x / [llength $group])}]
+      set y [expr {int($sum_y / [llength $group])}]
+      if {$index == 0} {
+        set gate $inst
+        set net $gated
+      } else {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_split_$index"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach sink $group {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr added
+      }
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+  }
+  step "split $split clock gates over more than $max_sinks registers, adding $added gates"
+}
+
+# Halve a list of {iterm x y} across its longer side until each part has
+# at most max_sinks
+proc split_sink_group {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set key [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $key $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sink_group [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+    [split_sink_group [lrange $sorted $half end] $max_sinks]]
+}
+
+# Move the buffer that the tree builder puts at the root of each gate's
+# subtree up in front of the gate, so that the gate drives the next level
+# and is clocked one buffer later. The clock reaches the registers as
+# before, and the gate's enable gains that buffer's delay. An ICGx1 in the
+# root's place made its registers 25 ps later and the spread 61.5 ps
+# against 36.8 ps (run 32's third tree), so the gate takes the root's drive.
+proc raise_gate_root_buffers {} {
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+  set raised 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    set below [[$root findITerm Y] getNet]
+    set above [[$gate findITerm CLK] getNet]
+    if {$below eq "NULL" || $above eq "NULL"} continue
+    foreach iterm [list [$gate findITerm CLK] [$gate findITerm GCLK] [$root findITerm A] [$root findITerm Y]] {
+      $iterm disconnect
+    }
+    [$root findITerm A] connect $above
+    [$root findITerm Y] connect $gated
+    [$gate findITerm CLK] connect $gated
+    [$gate findITerm GCLK] connect $below
+    $gate swapMaster $strong
+    lassign [$gate getLocation] x y
+    $root setLocation [expr {$x - [[$root getMaster] getWidth]}] $y
+    incr raised
+  }
+  step "moved the root buffers of $raised gate subtrees in front of their gates"
 }

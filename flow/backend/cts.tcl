@@ -11,12 +11,23 @@ read_constraints
 set_wire_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# Split wide clock gates into gates over nearby registers, so that no gate
+# sits far up the tree
+if {[info exists clock_gate_split_sinks]} {
+  split_clock_gates $clock_gate_split_sinks
+  detailed_placement
+  check_placement -verbose
+}
+
 # Build the tree over the flops and clock gates only
 set macro_clocks [disconnect_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -balance_levels -repair_clock_nets -dont_use_dummy_load
 step "tree built"
+if {[info exists clock_gate_split_sinks]} {
+  raise_gate_root_buffers
+}
 
 # Legalize the tree's buffers
 detailed_placement
@@ -104,7 +115,7 @@ report_stage 4_cts_tree
 # Repair slew and capacitance, then setup and hold with both corners loaded
 repair repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 step "design repaired"
-repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns_percent
+repair_setup $setup_margin $repair_tns_percent
 step "setup repaired"
 repair_hold $hold_margin $hold_buffer_percent
 step "hold repaired"

@@ -183,11 +183,48 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Route, and drop the round if the router stops or leaves more
   # violations than the route stage did
+  # Detailed routing can stop on a pin that has no access point among the
+  # routed wires around it, on a net that the round did not touch (DRT-1231
+  # in run 28's ECO, at a scan enable pin). The wires of each such pin's net
+  # are torn up too and the routing is run again, a few times at most.
   set drc $out_dir/reports/5_eco_drc_$round.rpt
-  if {[catch {detailed_route -output_drc $drc -verbose 1 -droute_end_iter $route_iterations} message]} {
-    step "eco round $round: detailed routing stopped: $message; the round is dropped"
+  set attempt 0
+  set stopped ""
+  while {1} {
+    set route_log $out_dir/reports/5_eco_route_${round}_$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter $route_iterations]} message]} {
+      set stopped ""
+      break
+    }
+    set stopped $message
+    set handle [open $route_log]
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    step "eco round $round: detailed routing stopped: $message; tore up [llength $nets] nets at pins without access: [join [lrange $nets 0 9] {, }]"
+    incr attempt
+    if {![llength $nets] || $attempt > 3} break
+    incr torn [llength $nets]
+  }
+  if {$stopped ne ""} {
+    step "eco round $round: detailed routing stopped: $stopped; the round is dropped"
     set dropped $round
-    set drop_reason "detailed routing stopped: $message"
+    set drop_reason "detailed routing stopped: $stopped"
     break
   }
   lassign [route_violations $drc] count kinds
@@ -239,7 +276,7 @@ if {$kept_round} {
   file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
   step "copied 5_route.odb to 5_eco.odb"
 }
-foreach file [glob -nocomplain $out_dir/5_eco_*.odb $out_dir/5_eco_*.spef $out_dir/reports/5_eco_drc_*.rpt] {
+foreach file [glob -nocomplain $out_dir/5_eco_*.odb $out_dir/5_eco_*.spef $out_dir/reports/5_eco_drc_*.rpt $out_dir/reports/5_eco_route_*.log] {
   file delete $file
 }
 

@@ -48,7 +48,7 @@ global_route -end_incremental -allow_congestion
 step "design repaired"
 
 estimate_parasitics -global_routing
-repair repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns $repair_tns_percent
+repair_setup $setup_margin $repair_tns_percent
 repair_hold $hold_margin $hold_buffer_percent
 global_route -start_incremental
 detailed_placement

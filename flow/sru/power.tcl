@@ -45,8 +45,13 @@ step [format "M9 groups of %d straps span %.1f um under %.1f um pads" $bump_stra
 # The rails reach M7 through via stacks, so M5 and M6 stay free for
 # signals. The deck wants V6 cuts at least 45 nm apart and pdngen would set
 # them 34 nm apart, so the stacks and every M6 to M7 joint get a cut pitch.
+# Each stack is two cuts wide: at the strap's full width (seven cuts) its
+# M3 and M4 pads, one at every rail, closed a quarter of M3's tracks in the
+# top's region, and detailed routing left 2,158 M3 shorts there after its
+# third pass (run 30). The router's two-cut stacks to its M5 straps route
+# clean.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.08 -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 
 # Default V8 arrays fail the layout checks, so their cuts stand 0.114 um apart

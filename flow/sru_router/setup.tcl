@@ -17,3 +17,10 @@ set place_density 0.62
 # Hold repair may use the kit's delay buffers: the router's hold buffers
 # were 8,313 of its 36,588 cells, all BUFx2 (run 23)
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Clock gates over more than this many registers are split by place before
+# the tree: the result and output-word gates were clocked 164 and 196 ps
+# ahead of their registers, and their enables missed setup (run 28). Gates
+# of 64 registers still came 111 ps ahead (run 32's first tree), since the
+# tree hangs two buffer levels under each.
+set clock_gate_split_sinks 24
