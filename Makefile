@@ -11,6 +11,7 @@ include flow/route.mk
 include flow/checks/rules.mk
 include flow/checks/timing.mk
 include flow/top.mk
+include flow/handoff/rules.mk
 include model/rules.mk
 include tb/rules.mk
 include tests/scan_shift/rules.mk
@@ -23,6 +24,7 @@ help:
 	@echo "make model      reference model and Murphi models"
 	@echo "make place      every level synthesized, floorplanned and placed"
 	@echo "make signoff    every level rebuilt to GDS, signed off and held to the own checks"
+	@echo "make handoff    GDS, LEF, Liberty, netlist, SPEF, SDC and pin file of every level in both revisions"
 
 # CI entry point, at most 8 threads at a time
 # The function runs take one core each, beside the mutants on five. On one
@@ -160,7 +162,8 @@ signoff: signoff-build
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  echo "== signoff run: $$level"; \
-	  signoff run signoff/$$level.toml -D variant=$(VARIANT) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1; \
+	  signoff run $(if $(filter base,$(VARIANT)),signoff/$$level.toml -D variant=base,signoff/$$level-$(VARIANT).toml) \
+	    -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1; \
 	  result=$$?; tail -n 1 $(BUILD)/signoff/$$level.log | sed "s|^|$$level: |" | tee -a $(SIGNOFF_LOG); \
 	  test $$result -eq 0 || status=1; \
 	done; \

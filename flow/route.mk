@@ -79,7 +79,7 @@ $(foreach level,$(PNR_LEVELS),$(eval $(call backend_rules,$(level))))
 
 # The top's back end, with the partitions' LEF views and GDS
 OUT_sru := $(BUILD)/sru/$(VARIANT)
-SETTINGS_sru := flow/sru/setup.tcl flow/sru/$(VARIANT).tcl
+SETTINGS_sru := flow/sru/setup.tcl flow/sru/base.tcl flow/sru/$(VARIANT).tcl
 EXTRA_LEFS_sru = $(SRU_SLICE_VIEWS)/sru_slice.lef $(SRU_ROUTER_VIEWS)/sru_router.lef
 EXTRA_GDS_sru = $(BUILD)/sru_slice/$(VARIANT)/final.gds $(BUILD)/sru_router/$(VARIANT)/final.gds
 ROUTE_GLOBAL_sru := flow/sru/crossings.tcl

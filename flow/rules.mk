@@ -28,17 +28,26 @@ define run_stage
 	@mkdir -p $(3)/logs
 	@echo "flow: $(1)/$(VARIANT) $(4) started"
 	@set -o pipefail; start=$$(date +%s); \
-	  LEVEL=$(1) VARIANT=$(VARIANT) BUILD=$(BUILD) OUT_DIR=$(3) NETLIST=$(BUILD)/$(1)/synth.v \
+	  LEVEL=$(1) VARIANT=$(VARIANT) BUILD=$(BUILD) OUT_DIR=$(3) NETLIST=$(NETLIST_$(1)) SCAN_ORDER=$(SCAN_ORDER_$(1)) \
 	  SDC_FILES="$(SDC_$(1))" SCAN_REPLACE=$(SCAN_REPLACE) SCAN_STITCH=$(SCAN_STITCH) FLOW_THREADS=$(FLOW_THREADS) \
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) 2>&1 | tee $(3)/logs/$(4).log && \
 	  echo "flow: $(1)/$(VARIANT) $(4) done in $$(( $$(date +%s) - start )) s"
 endef
 
-# Synthesis of one level
+# Synthesis of one level. A later revision is placed from the base's
+# netlist and scan order as they stand and never synthesizes, so its cells
+# and chains stay the base's. BASE_BUILD names the build folder that holds
+# them, and NETLIST_LEVEL or SCAN_ORDER_LEVEL may name other files.
 # $(1) level, $(2) RTL folders besides the common files
+BASE_BUILD ?= $(BUILD)
+
 define synth_rules
 SDC_$(1) ?= constraints/$(1)/func.sdc
 RTL_$(1) := rtl/sru_pkg.sv $$(sort $$(wildcard rtl/common/*.sv $(foreach folder,$(2),rtl/$(folder)/*.sv)))
+
+ifeq ($(VARIANT),base)
+NETLIST_$(1) := $(BUILD)/$(1)/synth.v
+SCAN_ORDER_$(1) :=
 
 $(BUILD)/$(1)/synth.md5: $$(RTL_$(1)) flow/synth/synth.tcl FORCE
 	$$(write_stamp)
@@ -53,15 +62,23 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.md5
 	@test -s $$@
 
 synth: $(BUILD)/$(1)/synth.v
+else
+NETLIST_$(1) ?= $(BASE_BUILD)/$(1)/synth.v
+SCAN_ORDER_$(1) ?= $(BASE_BUILD)/$(1)/scan_order.txt
+
+$$(NETLIST_$(1)) $$(SCAN_ORDER_$(1)):
+	@echo "flow: $$@ does not exist; the $(VARIANT) variant takes the base's netlist and scan order, so place the base first"
+	@exit 1
+endif
 endef
 
 # Floorplan, power grid and placement of one partition
 # $(1) level; outputs go to $(BUILD)/LEVEL/VARIANT
 define partition_rules
 OUT_$(1) := $(BUILD)/$(1)/$(VARIANT)
-SETTINGS_$(1) := flow/$(1)/setup.tcl flow/$(1)/$(VARIANT).tcl
+SETTINGS_$(1) := flow/$(1)/setup.tcl flow/$(1)/base.tcl flow/$(1)/$(VARIANT).tcl
 
-$$(OUT_$(1))/2_floorplan.md5: $(BUILD)/$(1)/synth.v $$(SDC_$(1)) $$(SETTINGS_$(1)) flow/$(1)/floorplan.tcl $(SCAN_REPLACE) $(FLOW_LIB) FORCE
+$$(OUT_$(1))/2_floorplan.md5: $$(NETLIST_$(1)) $$(SDC_$(1)) $$(SETTINGS_$(1)) flow/$(1)/floorplan.tcl $(SCAN_REPLACE) $(FLOW_LIB) FORCE
 	$$(write_stamp)
 
 $$(OUT_$(1))/2_floorplan.odb: $$(OUT_$(1))/2_floorplan.md5
@@ -77,7 +94,7 @@ $$(OUT_$(1))/2_power.odb: $$(OUT_$(1))/2_power.md5
 	$$(call run_stage,$(1),flow/$(1)/power.tcl,$$(OUT_$(1)),2_power)
 	@test -s $$@
 
-$$(OUT_$(1))/3_place_global.md5: $$(OUT_$(1))/2_power.odb $$(SDC_$(1)) $$(SETTINGS_$(1)) flow/$(1)/place_global.tcl $(SCAN_STITCH) $(FLOW_LIB) FORCE
+$$(OUT_$(1))/3_place_global.md5: $$(OUT_$(1))/2_power.odb $$(SDC_$(1)) $$(SETTINGS_$(1)) flow/$(1)/place_global.tcl $(SCAN_STITCH) $$(SCAN_ORDER_$(1)) $(FLOW_LIB) FORCE
 	$$(write_stamp)
 
 $$(OUT_$(1))/3_place_global.odb: $$(OUT_$(1))/3_place_global.md5

@@ -1,7 +1,7 @@
 # Top-level flow and the partitions' views for it
 
 TOP_OUT := $(BUILD)/sru/$(VARIANT)
-TOP_SETTINGS := flow/sru/setup.tcl flow/sru/$(VARIANT).tcl
+TOP_SETTINGS := flow/sru/setup.tcl flow/sru/base.tcl flow/sru/$(VARIANT).tcl
 CORNERS := slow fast typical
 
 # Stage of a partition that its views are written from: the routed
@@ -90,7 +90,7 @@ $(TOP_OUT)/5_eco.odb $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: private override
 $(TOP_OUT)/5_eco.odb $(TOP_OUT)/final.odb $(TOP_OUT)/final.gds: private override export SRU_ROUTER_VIEWS = $(FINAL_VIEWS_sru_router)
 
 # Floorplan, power grid and placement of the top
-$(TOP_OUT)/2_floorplan.md5: $(BUILD)/sru/synth.v $(SDC_sru) $(TOP_SETTINGS) flow/sru/floorplan.tcl $(PARTITION_VIEWS) $(SCAN_REPLACE) $(FLOW_LIB) FORCE
+$(TOP_OUT)/2_floorplan.md5: $(NETLIST_sru) $(SDC_sru) $(TOP_SETTINGS) flow/sru/floorplan.tcl $(PARTITION_VIEWS) $(SCAN_REPLACE) $(FLOW_LIB) FORCE
 	$(write_stamp)
 
 $(TOP_OUT)/2_floorplan.odb: $(TOP_OUT)/2_floorplan.md5
@@ -104,7 +104,7 @@ $(TOP_OUT)/2_power.odb: $(TOP_OUT)/2_power.md5
 	@rm -f $@
 	$(call run_stage,sru,flow/sru/power.tcl,$(TOP_OUT),2_power)
 
-$(TOP_OUT)/3_place_global.md5: $(TOP_OUT)/2_power.odb $(SDC_sru) $(TOP_SETTINGS) flow/sru/place_global.tcl $(PARTITION_VIEWS) $(SCAN_STITCH) $(FLOW_LIB) FORCE
+$(TOP_OUT)/3_place_global.md5: $(TOP_OUT)/2_power.odb $(SDC_sru) $(TOP_SETTINGS) flow/sru/place_global.tcl $(PARTITION_VIEWS) $(SCAN_STITCH) $(SCAN_ORDER_sru) $(FLOW_LIB) FORCE
 	$(write_stamp)
 
 $(TOP_OUT)/3_place_global.odb: $(TOP_OUT)/3_place_global.md5
@@ -120,8 +120,8 @@ $(TOP_OUT)/3_place_detail.odb: $(TOP_OUT)/3_place_detail.md5
 
 # Kept pins, compared between revisions
 $(BUILD)/sru/pins_$(VARIANT).csv: export PINS_CSV = $(BUILD)/sru/pins_$(VARIANT).csv
-$(BUILD)/sru/pins_$(VARIANT).csv: $(TOP_OUT)/2_floorplan.odb flow/sru/pins.tcl $(TOP_SETTINGS)
-	$(call run_stage,sru,flow/sru/pins.tcl,$(TOP_OUT),pins)
+$(BUILD)/sru/pins_$(VARIANT).csv: $(TOP_OUT)/2_floorplan.odb flow/handoff/pins.tcl $(TOP_SETTINGS)
+	$(call run_stage,sru,flow/handoff/pins.tcl,$(TOP_OUT),pins)
 	@test -s $@
 
 # Bump feed points for sign-off's drop analysis

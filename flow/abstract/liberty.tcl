@@ -9,6 +9,9 @@ set source_odb [setting ABSTRACT_ODB]
 step "reading $source_odb at the $corner corner"
 read_db $source_odb
 read_corner_libraries $corner
+if {[info exists partition_masters]} {
+  read_partition_libraries $corner
+}
 set_wire_estimates
 read_sdc [setting ABSTRACT_SDC]
 

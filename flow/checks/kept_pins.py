@@ -17,6 +17,9 @@ EAST_SHARE = 0.1
 
 Pin = collections.namedtuple("Pin", "edge layer x y")
 
+# A DEF case needs only the kit's layers
+TECH_LEF = "asap7_tech_1x_201209.lef"
+
 
 def fail(text):
     print(f"FAIL kept pins: {text}", flush=True)
@@ -28,19 +31,25 @@ def um(value):
 
 
 def read_csv(path):
+    """Pins of a pin file, whose columns may stand in any order and may
+    include others, such as the direction."""
     pins = {}
     with open(path, newline="") as handle:
         reader = csv.reader(handle)
         header = next(reader, None)
-        if header != COLUMNS:
-            fail(f"{path} starts with {header}, want {','.join(COLUMNS)}")
+        if header is None or any(column not in header for column in COLUMNS):
+            fail(f"{path} starts with {header}, want the columns {','.join(COLUMNS)}")
+        index = [header.index(column) for column in COLUMNS]
         for number, row in enumerate(reader, start=2):
-            if len(row) != len(COLUMNS) or row[1] not in EDGES or not row[2]:
+            if len(row) != len(header):
                 fail(f"{path} line {number} is not a pin row: {','.join(row)}")
-            if row[0] in pins:
-                fail(f"{path} line {number} lists {row[0]} twice")
+            name, edge, layer, x, y = (row[column] for column in index)
+            if edge not in EDGES or not layer:
+                fail(f"{path} line {number} is not a pin row: {','.join(row)}")
+            if name in pins:
+                fail(f"{path} line {number} lists {name} twice")
             try:
-                pins[row[0]] = Pin(row[1], row[2], round(float(row[3]) * 1000), round(float(row[4]) * 1000))
+                pins[name] = Pin(edge, layer, round(float(x) * 1000), round(float(y) * 1000))
             except ValueError:
                 fail(f"{path} line {number} has a coordinate that is not a number: {','.join(row)}")
     return pins
@@ -66,7 +75,12 @@ def read_odb(path):
     import odb
 
     database = odb.dbDatabase.create()
-    odb.read_db(database, path)
+    if path.endswith(".def"):
+        folder = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+        odb.read_lef(database, os.path.join(folder, TECH_LEF))
+        odb.read_def(database.getTech(), path)
+    else:
+        odb.read_db(database, path)
     chip = database.getChip()
     if chip is None or chip.getBlock() is None:
         fail(f"no design in {path}")
@@ -107,10 +121,10 @@ def read_side(path, settings):
         fail(f"{path} does not exist, {hint}")
     if path.endswith(".csv"):
         pins, width = read_csv(path), read_width(settings)
-    elif path.endswith(".odb"):
+    elif path.endswith(".odb") or path.endswith(".def"):
         pins, width = read_odb(path)
     else:
-        fail(f"{path} is neither a .csv pin list nor an .odb database")
+        fail(f"{path} is neither a .csv pin list nor an .odb or .def database")
     counts = collections.Counter(pin.edge for pin in pins.values())
     listed = ", ".join(f"{counts[edge]} {edge}" for edge in EDGES)
     shown = f"{um(width)} um" if width is not None else "unknown"
@@ -119,12 +133,13 @@ def read_side(path, settings):
 
 
 def result(failures, name, problems, detail):
-    word = "FAIL" if problems else "PASS"
-    if problems:
-        failures.append(name)
-        more = f" and {len(problems) - 6} more" if len(problems) > 6 else ""
-        detail = "; ".join(problems[:6]) + more
-    print(f"{word} {name}: {detail}", flush=True)
+    if not problems:
+        print(f"PASS {name}: {detail}", flush=True)
+        return
+    failures.append(name)
+    print(f"FAIL {name}: {len(problems)} wrong", flush=True)
+    for problem in problems:
+        print(f"  {name}: {problem}", flush=True)
 
 
 def shape(pin):
@@ -194,7 +209,7 @@ def compare(base, other):
 
 def main():
     parser = argparse.ArgumentParser(description="Pins that the top keeps between revisions or stages")
-    parser.add_argument("sides", nargs="*", metavar="LIST", help="base and other, each a .csv pin list or an .odb")
+    parser.add_argument("sides", nargs="*", metavar="LIST", help="base and other, each a .csv pin list, an .odb or a .def")
     parser.add_argument("--csv", help="base pin list, compared with --odb")
     parser.add_argument("--odb", help="database compared with --csv")
     parser.add_argument("--base-settings", help="settings file that gives a base pin list's die width")

@@ -51,20 +51,29 @@ check-vt-bad:
 
 # Compare the routed top with the base pin list, and with the base
 # floorplan for the east pins, which the pin list leaves out. A later
-# revision is also compared with the base through its own pin list.
+# revision is also compared with the base through its own pin list, and its
+# database with the base's at the same stage. The base's files come from
+# BASE_BUILD.
 TOP_CHECKED := $(BUILD)/sru/$(VARIANT)/$(CHECKED_STAGE).odb
+BASE_PINS := $(BASE_BUILD)/sru/pins_base.csv
 
-check-kept-pins: $(BUILD)/sru/pins_base.csv
-	$(OPENROAD) -python -exit flow/checks/kept_pins.py --csv $(BUILD)/sru/pins_base.csv \
+check-kept-pins: $(BASE_PINS)
+	$(OPENROAD) -python -exit flow/checks/kept_pins.py --csv $(BASE_PINS) \
 	  --base-settings flow/sru/base.tcl --odb $(TOP_CHECKED)
-	$(OPENROAD) -python -exit flow/checks/kept_pins.py $(BUILD)/sru/base/2_floorplan.odb $(TOP_CHECKED)
-	$(if $(filter-out base,$(VARIANT)),$(PYTHON) flow/checks/kept_pins.py $(BUILD)/sru/pins_base.csv \
+	$(OPENROAD) -python -exit flow/checks/kept_pins.py $(BASE_BUILD)/sru/base/2_floorplan.odb $(TOP_CHECKED)
+	$(if $(filter-out base,$(VARIANT)),$(PYTHON) flow/checks/kept_pins.py $(BASE_PINS) \
 	  $(BUILD)/sru/pins_$(VARIANT).csv --base-settings flow/sru/base.tcl --other-settings flow/sru/$(VARIANT).tcl)
+	$(if $(filter-out base,$(VARIANT)),$(OPENROAD) -python -exit flow/checks/kept_pins.py \
+	  $(BASE_BUILD)/sru/base/$(CHECKED_STAGE).odb $(TOP_CHECKED))
 
+# Pin lists with planted faults, then two top databases with one moved pin
+# on each edge and the east pins out of step and out of order
 check-kept-pins-bad:
 	$(call expect_failures,kept_pins_bad,$(PYTHON) flow/checks/kept_pins.py \
 	  $(BAD_CHECKS)/pins_base.csv $(BAD_CHECKS)/pins_narrow.csv \
 	  --base-settings $(BAD_CHECKS)/sru_base.tcl --other-settings $(BAD_CHECKS)/sru_narrow.tcl,$(BAD_CHECKS)/kept_pins_failures.txt)
+	$(call expect_failures,kept_pins_moved,$(OPENROAD) -python -exit flow/checks/kept_pins.py \
+	  $(BAD_CHECKS)/top_base.def $(BAD_CHECKS)/top_moved.def,$(BAD_CHECKS)/kept_pins_moved_failures.txt)
 
 # Static drop of the top with each partition's current spread along its pin
 # straps by the power of its own cells, in place of the single node that

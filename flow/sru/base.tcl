@@ -20,11 +20,15 @@ set channel_max 10.0
 # facing east towards the table
 set queue_inset {1.08 2.16}
 
-# The second revision narrows each slice by this much, moves the centre
-# column west by as much and cedes twice that at the east end of the die.
-# North, south and west pins keep their places, so each stays inside the
-# span that its partition covers in both revisions.
+# North, south and west pins keep their places in the second revision,
+# which narrows each slice, moves the centre column west by as much and
+# cedes twice that at the east end of the die. Each pin therefore stays
+# inside the span that its partition covers in both revisions, with room
+# for a narrowing of up to second_narrowing (11.328 um at 55%).
 set second_narrowing 14.0
+
+# How far west of its base place the centre column stands in this revision
+set column_shift 0.0
 
 # A north slice's tile pins sit this far east of its south neighbour's
 set tile_pin_offset 0.144

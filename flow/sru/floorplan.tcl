@@ -138,11 +138,27 @@ proc partition_pin_x {port_name inst_name} {
   return [expr {($x0 + $x1) / 2.0}]
 }
 
+# How far west of their base places a partition's west and east edges
+# stand in this revision. A slice loses column_shift at its edge that faces
+# the centre column, which stands that far west, and the east slices twice
+# that.
+proc base_shifts {inst_name} {
+  set step $::column_shift
+  switch -- $inst_name {
+    u_slice0 - u_slice1 { return [list 0.0 $step] }
+    u_router { return [list $step $step] }
+    u_slice2 - u_slice3 { return [list $step [expr {2 * $step}]] }
+  }
+  error "floorplan: no base place for $inst_name"
+}
+
 # Span in x that a partition covers in both revisions, short of the
-# east tenth of the die. It loses shift microns at its east end.
+# base die's east tenth. It loses shift microns at its east end.
 proc kept_span {inst_name shift} {
   lassign [inst_box [[ord::get_db_block] findInst $inst_name]] x0 y0 x1 y1
-  return [list $x0 [expr {min($x1 - $shift, 0.9 * $::die_width)}]]
+  lassign [base_shifts $inst_name] west east
+  set base_width [expr {$::die_width + 2 * $::column_shift}]
+  return [list [expr {$x0 + $west}] [expr {min($x1 + $east - $shift, 0.9 * $base_width)}]]
 }
 
 proc check_window {pins window} {
@@ -186,22 +202,26 @@ foreach name [lsort $others] {
 }
 set centre_span [kept_span u_router $second_narrowing]
 check_window $north_pins $centre_span
+check_window $north_pins [list $router_x0 $router_x1]
 place_edge_pins $north_pins north M5
 step "[expr {[llength $north_pins] / 2}] shader pins on the north edge, [llength $others] of them past the router's"
 
 # Tile ports on the south edge under their slices. A north slice's wires
 # cross its south neighbour on M7, so its pins sit just east of the
-# neighbour's.
+# neighbour's. A mirrored east slice's pins stand as far west of their base
+# places as its east edge, and the block pins keep the base's x.
 foreach slice {0 1 2 3} shift [list $second_narrowing $second_narrowing [expr {2 * $second_narrowing}] [expr {2 * $second_narrowing}]] {
-  set offset [expr {$slice in {0 2} ? $tile_pin_offset : 0.0}]
+  set offset [expr {($slice in {0 2} ? $tile_pin_offset : 0.0) + ($slice in {2 3} ? 2 * $column_shift : 0.0)}]
   set pins {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match tile${slice}_* $name]} {
-      lappend pins $name [expr {[partition_pin_x $name u_slice$slice] + $offset}]
+      lappend pins $name [format %.3f [expr {[partition_pin_x $name u_slice$slice] + $offset}]]
     }
   }
   check_window $pins [kept_span u_slice$slice $shift]
+  lassign [inst_box [$block findInst u_slice$slice]] x0 y0 x1 y1
+  check_window $pins [list $x0 $x1]
   place_edge_pins $pins south M5
   step "[expr {[llength $pins] / 2}] tile$slice pins on the south edge"
 }
