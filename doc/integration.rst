@@ -1,8 +1,11 @@
 Integration notes
 =================
 
-This page is for the engineer who places Murcia-SRU in a shader core. The
-ports, registers and rules are given in the interface description.
+Murcia-SRU is delivered as one hardened block with two hardened partitions
+inside it, in two layout revisions that share every port and every port's
+function. This page is for the engineer who places the block in a shader
+core. The ports, registers and rules are given in the interface description,
+and the floorplan in the specification.
 
 Clocks and resets
 -----------------
@@ -12,6 +15,11 @@ asynchronous, and every crossing between them is inside the block. Both resets
 may be asserted at any time without a clock. The block synchronizes their
 release, so keep ``rst_n`` low for at least two ``clk`` edges and
 ``apb_presetn`` for at least two ``apb_pclk`` edges.
+
+``clk`` enters at the middle of the south edge and feeds one clock tree in
+each level. The top's tree drives the partitions' clock pins and the top's own
+registers, balanced against the insertion delay of each partition's timing
+view. ``apb_pclk`` clocks only the APB side of the registers.
 
 The shader must drop every quad it still holds for the block when ``rst_n``
 falls, and must not send a result for such a quad afterwards. After a core
@@ -38,6 +46,27 @@ descriptor of a tile command on the quad intake in its place in the quad
 stream. The block finishes every earlier quad first and accepts later quads
 only when the command has finished.
 
+Port budgets
+------------
+
+Every port is registered next to its pin inside the block. The budgets below
+are the time that your side may take outside the block, as input and output
+delay counted from the mean clock arrival at the block's registers. Sign-off
+drives every input with ``BUFx4_ASAP7_75t_L`` and loads every output with
+4 fF.
+
+============================ ================ ============= =============
+ports                        edge             mode          outside (ns)
+============================ ================ ============= =============
+``regw_*``, ``res_*``        north            functional    0.330
+``quad_*``                   south            functional    0.425
+``tile*``                    south            functional    0.470
+``apb_*``                    east             functional    5.0
+every port                   every edge       shift         5.0
+============================ ================ ============= =============
+
+``clk``, ``rst_n``, ``scan_*`` and ``test_mode`` have no functional budget.
+
 Test
 ----
 
@@ -45,20 +74,182 @@ Hold ``scan_en`` and ``test_mode`` at 0 in functional mode. In shift mode both
 are 1 and ``clk`` and ``apb_pclk`` run at up to 100 MHz. Change either pin only
 while both clocks are stopped, or at least 10 ns before the next rising edge
 of either clock, because the layout times the paths from them to 9.43 ns and
-not to one core period. The block has 61 scan
-chains of at most about 400 flops each, with ``scan_in`` and ``scan_out`` on the
-west edge. The chains are built from scan flops whose only output is inverted,
-so a chain of odd length returns its input inverted.
+not to one core period. Every register but the synchronizers' flops is a
+scan flop, and ``test_mode`` bypasses the reset synchronizers.
 
-Physical hand-off
------------------
+The block has 61 scan chains of at most about 400 flops each, with their
+``scan_in`` and ``scan_out`` pins side by side on the west edge. Bits 0 to 31
+serve the slices (8 chains each, slice 0 first), bits 32 to 51 the router
+and bits 52 to 60 the top's own logic, whose last chain holds the
+``apb_pclk`` registers. No chain mixes clocks. The chains are built from scan
+flops whose only output is inverted, so a chain of odd length returns its
+input inverted. The second revision is stitched in the base's order, and in
+each revision the flow then reorders every chain by clock leaf after the
+clock tree. Take the order and length of the chains from the revision's own
+chain report (``scan_chains.txt`` beside each level's databases).
 
-The block is about 462 x 96 um with its long edges facing the shader core
-(north) and the raster and tile write-back (south). The shader buses sit on
-the north edge over the middle of the block, the quad intake and ``clk`` in
-the middle of the south edge, the tile ports on the south edge under their
-quarters, APB on the east edge and the test pins on the west edge. Signals use
-M1 to M7, and M8 and M9 carry power only. ``make signoff`` builds every level to GDS
-and writes each partition's views for the top (LEF, Liberty for each corner,
-netlist and SPEF) under ``build/``. A hand-off target that collects the
-block's own views and pin files for both revisions is not written yet.
+Revisions
+---------
+
+The base revision fills the whole outline. The second revision (``short``)
+cedes a full-height strip at the east end for the texture unit of the
+high-tier configuration. It is built from the base's netlists and scan order,
+so both revisions hold the same logic, and sign-off holds the second
+revision's final netlists to the base's. Choose the base unless the chip's
+floorplan needs the strip.
+
+=============== ================ ================ ========== ===========
+level           base (um)        ``short`` (um)   base       ``short``
+=============== ================ ================ ========== ===========
+block           462.0 x 96.0     439.344 x 96.0
+bank slice      125.976 x 43.2   114.648 x 43.2   50.0%      55.0%
+sample router   187.92 x 50.22   187.92 x 45.36   49.3%      55.0%
+=============== ================ ================ ========== ===========
+
+The strip is 22.656 um wide. Its width, the ``short`` outlines and their
+utilization at the floorplan were measured on the placement trial of the
+second revision, built from the base's netlists of the slice of commit
+b16c6f6, the router of run 28 and the top (run record: Second revision,
+floorplan and placement trial). The base's utilization is that of the same
+netlists in the base's floorplans. The final databases of the second
+revision are not yet built, so every ``short`` figure here is a placement
+figure.
+
+Pins
+----
+
+The block's pins stand on the die edges. The shader buses are on M5 along
+the north edge over the middle of the block, the quad intake, ``clk`` and
+``rst_n`` on M5 in the middle of the south edge, each tile port on M5 on the
+south edge under its quarter, the test pins on M4 on the west edge and APB on
+M4 on the east edge. Signals use M1 to M7, and M8 and M9 carry power only.
+
+============ ======= ===== ============== =================================
+edge         layer   pins  pitch (um)     kept in ``short``
+============ ======= ===== ============== =================================
+north        M5      1,104 0.096          x, y and layer
+south        M5      1,108 0.24 and 0.384 x, y and layer
+west         M4      124   0.096          x, y and layer
+east         M4      83    0.096          y, layer, order and pitch
+============ ======= ===== ============== =================================
+
+North, south and west pins have the same layer and coordinates in both
+revisions, so the chip's wiring to them does not change. East pins move
+22.656 um west with the east edge and keep their order and pitch. None of the
+north or south pins lies in the base's east tenth (east of x = 415.8 um).
+``make check-kept-pins VARIANT=short`` compares the two revisions and lists
+every pin that has moved.
+
+Power
+-----
+
+The block's supply pins (``VDD``, ``VSS``) are M9 straps, which the chip's
+bumps land on directly. Each bump pad (16 um) of the chip sits
+over a group of four M9 straps of its net, 2.0 um wide at a 4.6 um spacing.
+The bump columns are 50 um apart for each net, VSS half a pitch east of VDD,
+and the rows are centred on the die 50 um apart, at y = 23 and 73 um. The
+drop analysis feeds each net at points every 2 um along each M9 strap under
+each pad, which ``make top-bumps`` writes from the power grid
+(``power_sources.toml`` beside the top's databases).
+
+=========== ===================== ===================== ========= =========
+revision    VDD columns x (um)    VSS columns x (um)    straps    points
+=========== ===================== ===================== ========= =========
+base        18.5 to 418.5, 9      43.5 to 443.5, 9      36 + 36   648 + 648
+``short``   21.5 to 421.5, 9      46.5 to 396.5, 8      36 + 32   648 + 576
+=========== ===================== ===================== ========= =========
+
+The second revision's columns stand 3 um east of the base's. At the base's
+positions the ninth VSS column would fall on the east edge with one of its
+straps inside the block, and the power grid takes only whole groups under a
+pad. The chip's bump map for the second revision must therefore be offset by
+3 um against the block, or the last VSS group must be cut at the edge, and
+this stays open until the chip's bump map is fixed. The figures of the second
+revision come from the power grid of its placement trial.
+
+The static drop is shared between the levels: each partition holds 1.0% of
+the supply and the top 2.0%.
+
+Views
+-----
+
+``make handoff`` writes every view of the block and of each partition, for
+both revisions, from the final databases. Each level of each revision gets
+its own folder, ``build/handoff/REVISION/LEVEL/`` (``base`` or ``short``, and
+``sru``, ``sru_slice`` or ``sru_router``). ``HANDOFF_VARIANTS=base`` limits it
+to one revision, ``HANDOFF_FROM`` names the build folder that holds the final
+databases and ``HANDOFF`` the output folder. The views are built and never
+kept in the repository.
+
+=============================== =============================================
+file                            content
+=============================== =============================================
+``LEVEL.gds``                   layout, the block's with each partition inside
+``LEVEL.lef``                   abstract, every routing layer blocked over the
+                                outline
+``LEVEL_slow.lib``,             timing at SS 0.63 V 100 C, TT and FF, with
+``_typical.lib``, ``_fast.lib`` the clock tree's insertion delay
+``LEVEL.v``                     final netlist, with scan and clock trees
+``LEVEL_slow.spef``, ...        extracted wires at each corner
+``LEVEL_func.sdc``,             constraints of each mode as sign-off applies
+``LEVEL_shift.sdc``             them, resolved on the final layout, in ps
+``LEVEL_pins.csv``              one row a pin: name, direction, layer, x and
+                                y in um, edge
+=============================== =============================================
+
+The kit's extraction rules hold a single RC corner, so the three SPEF files
+of a level are one extraction. The block's SPEF holds the top's own wires
+only: read each partition's SPEF onto its instances (``u_slice0`` to
+``u_slice3``, ``u_router``) for flat timing. The block's Liberty view is timed
+through the partitions' own views, one corner in each session.
+
+Open items
+----------
+
+The design is not signed off. Every item below stands open in the sign-off
+records with this figure, and applies to the base revision. The second
+revision has been floorplanned and placed only.
+
+======================= =========================================================
+item                    figure
+======================= =========================================================
+router timing           setup -98.4 ps at SS (-31.2 ps at TT), every failing path
+                        from ``regw_ready``, 564 endpoints; hold -8.7 ps at FF on
+                        one scan input (sign-off of run 26). Run 28, with the
+                        rebuilt output stage, routes clean with -40.1 ps of setup
+                        at SS before its ECO, whose round was dropped
+                        (DRT-1231); its sign-off is not yet run
+router clocks           ``read_context[24]_reg/CLK`` at 84.4 ps of slew at TT
+                        against 60 ps (sign-off of run 26)
+router slews            10 pins over the 320 ps slew limit at SS (worst 354.1 ps)
+                        and 7 at FF (sign-off of run 26)
+top routing             510 routing violations and 231 shorts (sign-off of run
+                        25); run 30 had 6,116 violations after its second pass
+top drop                5.39% on VDD and 4.42% on VSS against 2.0% (sign-off of
+                        run 25); ``make check-ir-spread`` reads 5.59% and 4.84%
+                        on run 25, and 2.82% and 2.57% on a placed trial with
+                        the wider M8 and M9
+top DRC                 16 markers in 5 judged rules on the GDS of run 25
+top LVS                 7 shorts where the route stage left its violations (GDS
+                        of run 25)
+top timing              setup -37.8 ps at SS in the top's own logic, hold
+                        -33.7 ps at SS from ``regw_ready`` into the router (run
+                        25 on the views of run 26's router); run 30 at global
+                        route: -5.2 ps setup, 0.0 ps hold
+top electrical          43 pins over the 320 ps slew limit at SS (worst
+                        396.9 ps), and 2,136 ports that reach a partition's pin
+                        with no buffer at the top (sign-off of run 25); run 30
+                        buffers every port next to its pin
+top record              no whole sign-off run of the top has been recorded
+levels                  the router's whole sign-off run fails (run 26)
+flat timing             setup -48.8 ps at SS in func, hold -20.1 ps at FF in func
+                        and -31.7 ps in shift, 3 endpoints unconstrained in shift
+                        (the top of run 25, the router of run 26)
+clock skew              100.5 ps among the top's flops against 94 ps, and the
+                        router's flops up to +87.5 ps from the top's own against
+                        47 ps (runs 15, 26 and 25)
+second revision         placed only; the final databases, the sign-off runs of
+                        each level and the comparison of the final pins are not
+                        yet run
+second revision bumps   bump columns 3 um east of the base's (see Power)
+======================= =========================================================

@@ -281,7 +281,7 @@ top logic       centre column, under the router    about 188 x 34
 =============== ================================== ==================
 
 Channels between partitions, and between a partition and the die edge, are
-at most 10 um wide (8.06 um beside the centre column, 5.60 um between the
+at most 10 um wide (8.06 um beside the centre column, 3.60 um between the
 slices). The partitions start at 50% utilization, counted as the
 standard-cell area of the scan-inserted netlist plus the macro area over the
 partition's core area. Each outline is derived from that rule. A slice holds
@@ -387,14 +387,51 @@ Second revision
 ---------------
 
 The texture unit at the east end grows in the high-tier configuration, so a
-second layout revision cedes a full-height strip at the east end. Every
-partition is floorplanned again at 55% with the same scan-inserted netlist.
-At 55% a slice's core needs 4,620 um2, so at the same height a slice narrows
-by about 11 um. The router keeps its width and shortens in y to about 46 um.
-The die therefore shrinks by about 23 um, inside the east tenth of 46 um. The
-plan's figure of 28 um assumed slices of 154 um. North, south and west pins keep their coordinates. East pins move with
-the east edge and keep their order and spacing. The netlist is proved
-equivalent to the base revision, and a script measures that no kept pin moves.
+second layout revision (``short``) cedes a full-height strip at the east end.
+Every partition is floorplanned and placed again at 55%, counted as in the
+floorplan rule, from the base's netlist, which is not synthesized again, and
+its chains are stitched in the base's order. Each outline follows from the
+base's floorplan databases (the slice of commit b16c6f6, the router of run
+28).
+
+A slice's cells and register files take 2,539 um2 (1,415 + 1,124) at the
+floorplan, so at 55% its core needs 4,616 um2. At the base's height that is
+2,083 sites, and with the width kept at 0.024 um over a whole number of M5
+tracks the slice is 114.648 um wide, 11.328 um narrower than the base's. It
+gives up the width at its edge that faces the centre column, where its
+router and control pins move with the edge. The register files and the tile
+pins keep their places in the slice.
+
+The router keeps its width. Its cells take 4,304 um2 at the floorplan of run
+28, so at 55% its core needs 156 rows and the router is 45.36 um tall, with
+the north pin strip of the base. It stands 11.328 um west of its base place,
+and its north pins sit 11.328 um further east in its own outline, so they
+stay under the block's pins.
+
+=============== ================ ================ ============ ============
+level           base die (um)    second die (um)  core (um2)   utilization
+=============== ================ ================ ============ ============
+``sru_slice``   125.976 x 43.2   114.648 x 43.2   4,616        55.0%
+``sru_router``  187.92 x 50.22   187.92 x 45.36   7,824        55.0%
+``sru``         462.0 x 96.0     439.344 x 96.0
+=============== ================ ================ ============ ============
+
+The strip is 22.656 um wide, inside the base's east tenth of 46.2 um. Every
+channel keeps its base width (8.06 um beside the centre column, 3.60 um
+between the slices). The utilizations and
+outlines are those of the placement trial of the second revision, made from
+the base's netlists, and the final dies of both revisions are not yet built.
+The base reserved up to 14 um of narrowing for its kept pins, the plan's
+figure for slices of 154 um.
+
+North, south and west pins keep their layers and coordinates exactly. East
+pins move 22.656 um west with the east edge and keep their order and pitch.
+An east slice is mirrored, so its tile pins keep their distance from its
+east edge, which stands 22.656 um west of the base's. Its tile pins
+therefore lie 22.656 um west of the block's tile pins, and the top's wires in
+the south channel take up the difference.
+``make check-kept-pins`` holds the second revision's pins to the base's, and
+sign-off holds its final netlist to the base's final netlist.
 
 Targets
 -------

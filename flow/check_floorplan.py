@@ -10,8 +10,9 @@ import odb
 # Utilization windows, standard cells and macros over the core
 UTILIZATION = {"floorplan": (0.40, 0.60), "global": (0.45, 0.60), "placement": (0.45, 0.60)}
 
-# Width that each partition gives up in the second revision. The router
-# keeps its width and moves west by this much, and a slice narrows by it.
+# Narrowing that the base's pins leave room for. The second revision
+# narrows each slice by 11.328 um and moves the router west by as much.
+# Spans count from the base's die width in every revision.
 NARROWING = 14.0
 
 # Depth of the router's north pin strip, which no strap may enter
@@ -229,9 +230,9 @@ def pin_edge(block, box):
     return edge, distances[edge]
 
 
-def check_pins(check, block, rules):
+def check_pins(check, block, rules, base_width=None):
     die = block.getDieArea()
-    width = microns(block, die.dx())
+    width = base_width or microns(block, die.dx())
     low, high = rules["span"](width)
     wrong = []
     outside = []
@@ -518,6 +519,7 @@ def main():
     source.add_argument("--odb")
     source.add_argument("--def", dest="def_file")
     parser.add_argument("--settings", nargs="+", default=[])
+    parser.add_argument("--base-settings", help="the base revision's settings, whose die width sets the pin spans")
     parser.add_argument("--chains")
     parser.add_argument("--stage", choices=sorted(UTILIZATION), default="placement")
     arguments = parser.parse_args()
@@ -528,13 +530,19 @@ def main():
         if path and not os.path.exists(path):
             raise SystemExit(f"check_floorplan: {path} does not exist")
     settings = read_settings(arguments.settings)
+    base_width = None
+    if arguments.base_settings:
+        base = read_settings([arguments.base_settings])
+        if "die_width" not in base:
+            raise SystemExit(f"check_floorplan: no plain 'set die_width' line in {arguments.base_settings}")
+        base_width = float(base["die_width"])
     database, block = load(arguments)
 
     check = Checker()
     check.result("design", block.getName() == arguments.level, f"top cell {block.getName()}")
     check_utilization(check, block, arguments.stage)
     check_halos(check, block, settings, arguments.stage == "placement")
-    check_pins(check, block, rules)
+    check_pins(check, block, rules, base_width)
     check_macros(check, block, rules)
     check_layers(check, block, database.getTech(), rules, settings)
     check_strip(check, block, rules)

@@ -133,7 +133,7 @@ CHAINS = $(if $(filter base,$(VARIANT)),$(BUILD)/$(LEVEL)/scan_chains.txt,$(BUIL
 check-floorplan:
 	@test -n "$(LEVEL)" || { echo "check-floorplan: set LEVEL"; exit 1; }
 	$(OPENROAD) -python -exit flow/check_floorplan.py $(LEVEL) --odb $(BUILD)/$(LEVEL)/$(VARIANT)/$(STAGE).odb \
-	  --settings flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/$(VARIANT).tcl --chains $(CHAINS) \
+	  --settings flow/$(LEVEL)/setup.tcl flow/$(LEVEL)/$(VARIANT).tcl --base-settings flow/$(LEVEL)/base.tcl --chains $(CHAINS) \
 	  --stage $(if $(filter 2_%,$(STAGE)),floorplan,$(if $(filter 3_place_global,$(STAGE)),global,placement))
 
 # The broken case must fail, on exactly the checks that it breaks
