@@ -73,8 +73,14 @@ add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.08
 pdngen
 
 # Count the M9 straps of each bump column. pdngen leaves out, without a
-# message, an M9 strap that stands 2 um or less from another.
+# message, an M9 strap that stands 2 um or less from another. The bump map
+# is the chip's, so a column at the die's edge may keep only the straps
+# that lie wholly inside the core (the second revision's east edge cuts
+# one VSS group).
 set dbu [$block getDefUnits]
+set core [$block getCoreArea]
+set core_low [expr {[$core xMin] / double($dbu) + $bump_strap_width / 2.0}]
+set core_high [expr {[$core xMax] / double($dbu) - $bump_strap_width / 2.0}]
 foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2.0}]] {
   set columns [dict create]
   foreach swire [[$block findNet $net] getSWires] {
@@ -84,12 +90,23 @@ foreach net {VDD VSS} shift [list 0.0 [expr {$bump_pitch / 2.0}]] {
       dict incr columns [expr {round(($centre - $bump_first_x - $shift) / $bump_pitch)}]
     }
   }
+  set partial 0
   dict for {column straps} $columns {
-    if {$straps != $bump_straps_per_pad} {
-      error "power: $net bump column $column has $straps M9 straps, not $bump_straps_per_pad"
+    set inside 0
+    for {set strap 0} {$strap < $bump_straps_per_pad} {incr strap} {
+      set centre [expr {$bump_first_x + $shift + $column * $bump_pitch - $group_width / 2.0 + $strap * $bump_strap_spacing}]
+      if {$centre >= $core_low - 1e-6 && $centre <= $core_high + 1e-6} {
+        incr inside
+      }
+    }
+    if {$straps != $inside} {
+      error "power: $net bump column $column has $straps M9 straps, not $inside"
+    }
+    if {$inside < $bump_straps_per_pad} {
+      incr partial
     }
   }
-  step "$net: [dict size $columns] bump columns of $bump_straps_per_pad M9 straps"
+  step "$net: [dict size $columns] bump columns, $partial of them cut by the die's edge"
 }
 
 # Check both nets reach every supply pin
