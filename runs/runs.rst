@@ -361,3 +361,36 @@ run. The records explain each run.
      - 
      - 
      - Top level: port buffers in the pin channels, planned tile wires
+   * - 32
+     - sru_router
+     - 5b9df6a (from run 28's placement)
+     - detailed route, 0 violations after 6 passes
+     - -37.1
+     - -232.9
+     - 0.0
+     - 0
+     - 0 routing
+     - 60.9%, 28,844 cells
+     - Router clock gates: split by place, clocked one buffer later
+   * - 33
+     - sru
+     - 5b9df6a's power grid, the back end of 1543e2f
+     - global route; detailed route running
+     - 0.0
+     - 0.0
+     - 0.0
+     - 0
+     - 
+     - 21,073 cells
+     - Top level: rail stacks two cuts wide
+   * - 34
+     - sru_router
+     - estimates 12% more capacitive, full setup repair (from run 28's placement)
+     - running
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Router clock gates: split by place, clocked one buffer later

@@ -45,11 +45,12 @@ set clock_cluster_diameter 14
 # scan shift path and port input needs some
 set hold_buffer_percent 50
 
-# Share of the failing endpoints that setup repair works on. The router's
-# synchronous reset and clock-gate enables fail at thousands of endpoints
-# that sizing and buffering can't mend, and full repair there ran for
-# minutes without finishing a pass, so it fixes the worst ones only.
-set repair_tns_percent [dict get {sru_slice 100 sru_router 0 sru 100} $::env(LEVEL)]
+# Share of the failing endpoints that setup repair works on. The router
+# repaired only its worst endpoint while its clock-gate enables failed at
+# thousands, and a crossbar path 20.4 ps clear at global route then missed
+# by 37.1 ps once routed (run 32). With the gates split, every level takes
+# all of them.
+set repair_tns_percent 100
 
 # Last detailed-route iteration (counted from 0), which ROUTE_ITERATIONS
 # overrides. Its first pass takes about 20 minutes on the slice. The router

@@ -23,7 +23,7 @@ if {[info exists clock_gate_split_sinks]} {
 set macro_clocks [disconnect_macro_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load
 step "tree built"
 if {[info exists clock_gate_split_sinks]} {
   raise_gate_root_buffers

@@ -14,22 +14,43 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 annotate_spef $out_dir/5_route.spef
 report_stage 5_eco_before
 
-# Any repair needs detailed routing again. On the routed slice, with 11 new
-# cells, each of its first two passes took as long as a first pass of the
-# route stage; on the router the route stage's first three passes took 86
-# minutes. A database that the route stage left with violations goes back
-# to that stage instead, so here it is kept as routed.
+# Any repair needs detailed routing again, and a round is kept only if its
+# routing leaves no more violations than the route stage did. A top routed
+# with violations still gets its rounds, whose routing carries on from them.
 set before [lindex [route_violations $out_dir/reports/5_route_drc.rpt] 0]
-if {$before > 0} {
-  file copy -force $out_dir/5_route.odb $out_dir/5_eco.odb
-  file mtime $out_dir/5_eco.odb [clock seconds]
-  file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
-  file copy -force $out_dir/reports/5_route_summary.rpt $out_dir/reports/5_eco_summary.rpt
-  set handle [open $out_dir/reports/5_eco_summary.rpt a]
-  puts $handle "ECO not run: the routed database has $before routing violations, so it was kept as routed"
-  close $handle
-  step "eco: $before routing violations left by the route stage; no repair, copied 5_route.odb to 5_eco.odb"
-  exit
+step "$before routing violations left by the route stage"
+
+# Delay each partition's clock pin, one buffer at a time, while its
+# registers come earlier than the top's own by more than half a buffer. The
+# tree was balanced against the views at hand then, and a partition's final
+# views can differ: run 32's router reached its registers 49 ps sooner than
+# run 26's, against which the top of run 33 was balanced.
+proc balance_partitions_final {} {
+  source flow/sru/clock.tcl
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  lassign [arrival_spread [flop_clock_pins]] count mean
+  dict for {name entry} [partition_arrivals] {
+    set inst [$block findInst $name]
+    set pin [$inst findITerm clk]
+    lassign [$pin getAvgXY] found x y
+    set total [lindex $entry 2]
+    step [format "%s registers %+.1f ps from the top's" $name [expr {$total - $mean}]]
+    for {set index 0} {$index < 6 && $mean - $total > 13.0} {incr index} {
+      set buffer [odb::dbInst_create $block $master "clkbuf_${name}_final_delay_$index"]
+      $buffer setLocation [expr {$x - ($index + 1) * [$master getWidth]}] [expr {$y - 2 * [$master getHeight]}]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "clk_${name}_final_delay_$index"]
+      $net setSigType CLOCK
+      set feed [$pin getNet]
+      $pin disconnect
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $pin connect $net
+      set total [lindex [dict get [partition_arrivals] $name] 2]
+      step [format "%s final delay %d: registers %+.1f ps from the top's" $name $index [expr {$total - $mean}]]
+    }
+  }
 }
 
 # Hold misses at both corners, as {corner endpoint} and slack in ps
@@ -124,6 +145,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # broke detailed routing.
   step "eco round $round: repairing"
   global_route -start_incremental
+  if {$round == 1 && $level eq "sru"} {
+    balance_partitions_final
+  }
   if {$round == 1 || $slew_left || $cap_left} {
     repair repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
@@ -154,6 +178,42 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   step "tore up the wires of $torn nets"
+
+  # Tear up too the nets that run over a new, resized or moved cell on M1
+  # to M3. The router keeps every wire that it did not tear up, so a cell
+  # set under such a wire leaves a violation that no pass can mend (run 28's
+  # ECO stayed at 1,423 from its fourth pass to its ninth).
+  set boxes {}
+  set grow [expr {round(0.3 * [$block getDefUnits])}]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] && [dict get $places $name] eq [$inst getLocation]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  }
+  set neighbours 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set over 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {M1 M2 M3}} continue
+      set guide_box [$guide getBox]
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {[$guide_box xMax] > $x0 && [$guide_box xMin] < $x1 && [$guide_box yMax] > $y0 && [$guide_box yMin] < $y1} {
+          set over 1
+          break
+        }
+      }
+      if {$over} break
+    }
+    if {$over} {
+      odb::dbWire_destroy [$net getWire]
+      incr neighbours
+    }
+  }
+  incr torn $neighbours
+  step "tore up the wires of $neighbours more nets over [llength $boxes] new, resized or moved cells"
   global_route -end_incremental -allow_congestion
   global_connect
   gate_supplies
@@ -276,8 +336,13 @@ if {$kept_round} {
   file copy -force $out_dir/reports/5_route_drc.rpt $out_dir/reports/5_eco_drc.rpt
   step "copied 5_route.odb to 5_eco.odb"
 }
+if {$dropped && [file exists $out_dir/reports/5_eco_drc_$dropped.rpt]} {
+  file rename -force $out_dir/reports/5_eco_drc_$dropped.rpt $out_dir/reports/5_eco_drc_dropped.rpt
+}
 foreach file [glob -nocomplain $out_dir/5_eco_*.odb $out_dir/5_eco_*.spef $out_dir/reports/5_eco_drc_*.rpt $out_dir/reports/5_eco_route_*.log] {
-  file delete $file
+  if {[file tail $file] ne "5_eco_drc_dropped.rpt"} {
+    file delete $file
+  }
 }
 
 # The figures of an ECO that changed nothing, or whose first routing was

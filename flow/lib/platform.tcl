@@ -64,8 +64,20 @@ proc read_corner_libraries {corners} {
   }
 }
 
-# Wire estimates, with the clock on M5 since the platform figure for clock wires is pessimistic
+# Wire estimates, with the clock on M5 since the platform figure for clock wires is pessimistic.
+# A level's wire_cap_scale raises the signal layers' capacitance: the
+# router's routed and extracted wires carried 10% more capacitance than the
+# global-route estimate of the same nets (12% on nets over 5 fF), and a
+# crossbar path went from +20.4 ps at global route to -37.1 ps (run 32).
 proc set_wire_estimates {} {
-  source $::platform_dir/setRC.tcl
+  set scale [expr {[info exists ::wire_cap_scale] ? $::wire_cap_scale : 1.0}]
+  set handle [open $::platform_dir/setRC.tcl]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(set_layer_rc -layer M[2-9]|set_wire_rc -signal)\s+(.*)-capacitance\s+(\S+)} $line -> command rest capacitance]} {
+      set line "$command $rest -capacitance [expr {$capacitance * $scale}]"
+    }
+    eval $line
+  }
+  close $handle
   set_wire_rc -clock -layer M5
 }

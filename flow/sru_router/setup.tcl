@@ -24,3 +24,6 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 # of 64 registers still came 111 ps ahead (run 32's first tree), since the
 # tree hangs two buffer levels under each.
 set clock_gate_split_sinks 24
+
+# Signal wires of the estimates 12% more capacitive, to match extraction
+set wire_cap_scale 1.12
