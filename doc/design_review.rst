@@ -127,8 +127,7 @@ First review
      - A channel of about 3 um above the router carries the pin stubs, and
        the router keeps its straps out of the north pin strip.
      - Floorplan check in CI (pin sides and spans); global route of the top
-       with no overflow at the north edge (planned: the top's first global
-       route had not finished when this pass ended).
+       with no overflow (runs 30 and 33).
    * - R10
      - Four register files in one row with their pin edges facing the
        datapath leave only the nearest macro's pins facing it, and no sites
@@ -150,7 +149,9 @@ First review
      - medium
      - ``power.sources`` gives points along the M9 straps under each bump
        pad, at the bump pitch.
-     - ``ir`` at the top in the full sign-off run (planned).
+     - ``ir`` at the top in the sign-off checks of run 25 (5.39%, open), and
+       ``make check-ir-spread`` with each partition's current spread over its
+       pin straps (run record: Top power grid).
    * - R12
      - The locked cell counts are twice the estimates, so a slice of three
        times its estimate would pass the size check and fill its outline well
@@ -167,8 +168,9 @@ First review
        about 28 um.
      - low
      - Corrected in the plan.
-     - Pin comparison between the revisions and the strip width in the
-       hand-off notes (planned, second revision).
+     - ``make check-kept-pins`` between the two revisions' placements (run
+       record: Second revision, floorplan and placement trial), and the
+       strip's width of 22.656 um in the integration notes.
 
 Second review
 -------------
@@ -205,9 +207,9 @@ Second review
      - The copy passes through two more synchronizer flops before any APB
        logic uses it, so its assertion is synchronous too. The held status
        word is kept out of the core reset, so it is stable while it is read.
-     - Crossing structure in sign-off (``crossings``, planned with the first
-       full run); bench run ``test=reset_core`` (access waiting when the core
-       reset arrives).
+     - Crossing structure in sign-off (``crossings`` passed in the router's
+       whole run of run 23 and in the top's checks of run 25); bench run
+       ``test=reset_core`` (access waiting when the core reset arrives).
 
 Router output stage
 -------------------

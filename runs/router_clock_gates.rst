@@ -123,3 +123,38 @@ never touched.
 Run 34 therefore repeats the tree and global route with the router's signal
 wires estimated 12% more capacitive, and with setup repair on every failing
 endpoint, now that the gate enables no longer fail in their thousands.
+
+Run 34
+------
+
+========================================= ============ ============
+stage (SS)                                run 32       run 34
+========================================= ============ ============
+tree, after repair                        0.0 ps       0.0 ps
+global route, after repair                -1.5 ps      -20.3 ps
+routed and extracted                      -37.1 ps     -16.3 ps
+hold after routing (FF)                   +3.3 ps      +3.3 ps
+detailed-route passes to 0 violations     6            5
+pins over the 320 ps slew limit           22 (330.6)   up to 419.8
+========================================= ============ ============
+
+With the heavier estimate, the global-route figure now lies below the routed
+one (-20.3 against -16.3 ps), so the routed wires no longer come as a
+surprise. The worst path at global route was the result gate's enable again
+(clocked 100 ps ahead of the launch), and once routed the crossbar into the
+words. The slew misses grew, on pins whose nets setup repair had left as
+they were.
+
+The ECO stage repaired 14 cells and tore up 531 nets, 517 of them because
+their global-route guides ran over a changed cell on M1 to M3. Its routing
+stopped once on DRT-1231 at two nets, ran again with them torn up, and
+ended its passes with 3,636 violations against none before, so the round
+was dropped and the routed database kept, as the stage intends. The same
+stage on run 28's database (42 cells, 1,451 nets torn up besides) went
+from 14,365 violations after its first pass to 2,005 after its second, and
+was stopped there. Without the extra nets, run 28's ECO had stayed at 1,423
+violations from its fourth pass to its ninth. An ECO that routes only what
+it changed is not yet found for the router.
+
+Run 34's final database, GDS and views were built from the routed database,
+and its whole sign-off was run (see the run table).

@@ -375,22 +375,33 @@ run. The records explain each run.
    * - 33
      - sru
      - 5b9df6a's power grid, the back end of 1543e2f
-     - global route; detailed route running
-     - 0.0
-     - 0.0
-     - 0.0
+     - detailed route, 4 violations after 6 passes
+     - -36.2
+     - -1525.3
+     - -25.5
      - 0
-     - 
+     - 4 routing
      - 21,073 cells
      - Top level: rail stacks two cuts wide
    * - 34
      - sru_router
-     - estimates 12% more capacitive, full setup repair (from run 28's placement)
-     - running
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 1d175cb (from run 28's placement)
+     - finish and views; ECO round dropped (3,636 violations); whole sign-off
+     - -16.3
+     - -120.5
+     - 0.0
+     - 0
+     - 0 routing
+     - 61.3%, 29,055 cells
      - Router clock gates: split by place, clocked one buffer later
+   * - 35
+     - sru_slice
+     - ffc643c with register files under the north edge
+     - detailed route, 0 violations; not signed off
+     - -16.5
+     - -58.7
+     - 0.0
+     - 0
+     - 0 routing
+     - 
+     - Slice register files away from the die ends

@@ -12,29 +12,28 @@ register-file macros on a die of 462 x 96 um.
 
 ![Routed bank slice, 126 x 43.2 um, with its register files on the left and its pins on the right](runs/pictures/sru_slice_base_routed.png)
 
-![Routed sample router (run 26), 187.9 x 50.2 um, routed clean on M2 to M6](runs/pictures/sru_router_base_routed.png)
+![Routed sample router (run 34), 187.9 x 50.2 um, routed clean on M2 to M6](runs/pictures/sru_router_base_routed.png)
 
-![Routed top: the partitions drawn as outlines, the top's own logic under the router, and the tile wires across the slices](runs/pictures/sru_base_routed.png)
+![Routed top (run 33, 4 violations left): the partitions drawn as outlines, the top's own logic under the router, and the tile wires across the slices](runs/pictures/sru_base_routed.png)
 
 The design is not signed off. The bank slice is routed to GDS and its whole
 sign-off run gives SIGNOFF PASS (run 15: setup +2.2 ps, hold +4.4 ps, 0 DRC,
-IR drop 0.70%). The sample router's whole sign-off of run 26 failed setup by
-98.4 ps, every path from the shader's `regw_ready`, so its output stage was
-rebuilt: `regw` now leaves through two word registers and a registered
-select, and `regw_ready` meets 22 pins instead of 568. The new router (run
-28) routes clean (0 violations after 8 passes) with -40.1 ps of setup left
-at SS on other paths (`res_valid` into a clock gate, the pack crossbar into
-the words) and clean hold; its ECO's first round stopped in routing on a pin
-with no access point and was dropped, and its GDS and sign-off are not yet
-run. The
-top was placed again with a buffer at every port in the pin channels and the
-north slices' tile wires on planned M7 tracks (run 30): global route with 0
-overflow, -5.2 ps of setup and clean hold, and its detailed route had
-6,116 violations after its second pass, none on M7, when this pass ended. The top's IR drop reads 2.82% against 2.0% with the wider M8 and M9
-of this pass; the slices' register files stand at the die edges. Every miss
-stands in `signoff/pending` (see Status). The RTL was frozen at commit
-766a13c; the router's output stage changed after it, with run 26's report as
-the reason.
+IR drop 0.70%). The sample router's output stage was rebuilt after run 26's
+sign-off (-98.4 ps, every path from `regw_ready`). Its clock gates are now
+split by place and clocked one buffer later, and its scan flops can be sized
+in setup repair (run records: Router clock gates). Run 34 routes clean with
+-16.3 ps of setup left at SS (the crossbar into the output words) and clean
+hold, and its ECO could not route its repairs, so slew misses stand. The top
+routes to 4 violations in its six passes (run 33, with two-cut rail stacks,
+against 510 in run 25), with -36.2 ps of setup in its own release loop and
+-25.5 ps of hold into its register file, on the old router views; its ECO,
+GDS and sign-off are not yet run. The top's spread IR drop reads 2.78%
+against 2.0%; register files moved to the slice's north edge read 1.22% in a
+trial whose slice then missed setup by 16.5 ps on the router's clock-gate
+fault, so the move is not yet in the flow. The second revision is
+floorplanned and placed at 55% with every kept pin unmoved. Every miss stands
+in `signoff/pending` (see Status). The RTL was frozen at commit 766a13c; the
+router's output stage changed after it, with run 26's report as the reason.
 
 ## Targets and results
 
@@ -48,14 +47,14 @@ the reason.
 | placed slack at SS, router | no worse than -47 ps | +51.4 ps | run 7, 2f9b98a |
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +2.2 ps setup (SS), +4.4 ps hold (FF) | sign-off run of run 15, 8315be9 |
-| clock, router | 943 ps at SS with OCV, hold at FF | run 26 sign-off: -98.4 ps setup (SS, 564 endpoints, all from `regw_ready`), -8.7 ps hold (FF); run 28 routed, before its ECO: -40.1 ps setup, 0.0 ps hold, no path from `regw_ready` missing | sign-off run of run 26, c2a849d; route stage of run 28, a24fa37 |
-| clock, top | 943 ps at SS with OCV, hold at FF | run 25 in sign-off on run 26's router views: -37.8 ps setup (SS, its own `u_control`), -33.7 ps hold (SS, `regw_ready` into the router); run 30 at global route: -5.2 ps setup, 0.0 ps hold, each partition's registers within 16.6 ps of the top's; flat: -48.8 ps setup, -31.7 ps hold | `--only slack` on run 25 with run 26's router, dde2aa1; global route of run 30, 3094d47; `make check-flat-timing` |
+| clock, router | 943 ps at SS with OCV, hold at FF | run 26 sign-off: -98.4 ps setup (all from `regw_ready`); run 34 routed and extracted: -16.3 ps setup, 0.0 ps hold, no path from `regw_ready` missing | sign-off run of run 26, c2a849d; run 34, 1d175cb |
+| clock, top | 943 ps at SS with OCV, hold at FF | run 25 in sign-off: -37.8 ps setup, -33.7 ps hold; run 33 routed and extracted on run 26's router views: -36.2 ps setup (its own release loop), -25.5 ps hold (FF, into the quad queue's register file); flat: -48.8 ps setup, -31.7 ps hold (runs 25 and 26) | `--only slack` on run 25, dde2aa1; route stage of run 33; `make check-flat-timing` |
 | utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
 | Vt mix | SLVT at most 25% of cells | slice 0.4%, router 0.9%, top 2.8% (final) | `make check-vt`, runs 15, 26 and 25 |
 | size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 90,961 in the final databases | runs 15, 26 and 25 |
-| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.42%, top 5.39% in sign-off (run 25); `make check-ir-spread`, with each partition's current spread over its pin straps, 5.59% on run 25 and 2.82% on a placed trial with the wider M8 and M9 | sign-off runs of runs 15, 26 and 25; `runs/top_power_grid.rst`, 3094d47 |
-| layers | partitions to M6, top to M7 | slice and router routed on M2 to M6 with 0 routing and 0 deck violations (the router again in run 28); top to M7 with 510 routing violations and 16 deck markers left in run 25 | sign-off runs of runs 15, 26 and 25; route stage of run 28 |
-| second revision | kept pins unmoved | not yet built | |
+| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.42%, top 5.39% in sign-off (run 25); `make check-ir-spread` 2.78% on the placed top of run 33, 1.22% with the slice's register files under its north edge (trial, slice power estimated) | sign-off runs of runs 15, 26 and 25; run records Top power grid and Slice register files |
+| layers | partitions to M6, top to M7 | slice and router routed on M2 to M6 with 0 routing violations (runs 15 and 34); top to M7 with 4 routing violations left by run 33 (510 in run 25, with 16 deck markers) | sign-off run of run 15; route stages of runs 33 and 34 |
+| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; not yet routed | `make check-kept-pins` at placement, c02964a |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
 
@@ -70,33 +69,31 @@ fill and GDS (the slice and the router routed clean, the top with routing
 violations left), whole sign-off runs of the slice (pass) and the router
 (fail, on timing), every check of the top's sign-off (drc run apart), and
 every own check on the final databases. `make signoff` rebuilds every level
-to GDS and runs sign-off and the own checks. CI also runs coverage at every
-level and every own check on a broken input.
+to GDS and runs sign-off and the own checks, `make signoff VARIANT=short`
+does the same for the second revision from the base's netlist, and `make
+handoff` writes every level's views under `build/handoff/`. CI also runs
+coverage at every level and every own check on a broken input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The router: run 26's sign-off (setup -98.4 ps from `regw_ready`, hold
-  -8.7 ps after the ECO, one clock pin's slew, 10 data slews) stands until
-  run 28, routed clean with the new output stage, has been through its ECO
-  and a whole sign-off. Run 28 leaves -40.1 ps of setup on `res_valid` into
-  the result register's clock gate, which is clocked 160 ps before the
-  mean, and on the pack crossbar into the word registers, and 53 slew and
-  capacitance violations, which its ECO repaired but could not route
-  (DRT-1231, so the round was dropped). The flow's slew margins, the tree's
-  cluster limits and an ECO that ends with a hold repair are in the flow
-  (`runs/flow_repairs.rst`).
-- The top: run 30 (port buffers, planned tile wires, clock balanced on the
-  final views) is in detailed routing; the sign-off figures are still run
-  25's (510 routing violations, 16 deck markers, 7 shorts in lvs, -37.8 ps
-  setup, -33.7 ps hold). Its clock gates' subtrees spread about 95 ps, and
-  the cts stage now delays the early ones. IR drop 2.82% against 2.0% after
-  the wider M8 and M9; the way out is the slices' register files moved to
-  the router's end. No whole run recorded.
+- The router: run 34 (gates split by place, wire estimates matched to
+  extraction) routes clean with -16.3 ps of setup at SS and clean hold. Its
+  ECO repaired 14 cells but its routing left 3,636 violations and was
+  dropped, so the slew misses of the routed database stand. Its whole
+  sign-off is recorded in `runs/signoff.csv`.
+- The top: run 33 ends its detailed route with 4 violations; its ECO
+  (which now also balances each partition against its final views, since
+  run 34's router reaches its registers 49 ps sooner than run 26's), GDS
+  and sign-off are not yet run, and no whole run of the top is recorded.
+  Setup -36.2 ps in the `u_control` release loop, hold -25.5 ps at FF.
+- IR drop at the top: 2.78% in the spread check; the register-file move
+  that reads 1.22% waits for the slice's clock-gate fix.
 - Flat timing and cross-level skew fail on the last final databases (`make
   check-flat-timing`: setup -48.8 ps, hold -31.7 ps; `make
   check-clock-skew`: the top's flops 100.5 ps, the router's offset +87.5
-  ps).
-- The second revision and the hand-off views.
+  ps), which predate runs 33 and 34.
+- The second revision is placed only, and `make handoff` has been tried on
+  the base's databases only. Release 1.0 is not made.
 
 Known weaknesses: four mutants survive the bench, and in each the
 specification leaves the changed behaviour free (round-robin order among
