@@ -405,3 +405,14 @@ run. The records explain each run.
      - 0 routing
      - 
      - Slice register files away from the die ends
+   * - 36
+     - sru_slice, sru_router, sru
+     - 56f2447 with the ECO's full re-route fallback (not used)
+     - every level rebuilt from synthesis to GDS by ``make signoff-build`` at 7 threads, two levels at a time; not signed off
+     - -3.6 / -106.8 / -39.4
+     - -7.5 / -434.9 / -1393.7
+     - 0.0 / 0.0 / 0.0
+     - 0 / 0 / 2
+     - 0 / 20 slew (router) / 0
+     - 
+     - Rebuild of every level on a new machine

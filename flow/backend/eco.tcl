@@ -118,7 +118,58 @@ set eco_hold_percent 5
 # without an access point (DRT-1231).
 set eco_slew_margin 10
 set eco_cap_margin 10
+# Route the round, as {stopped count kinds torn}: the router's error if it
+# stopped, its violations and their kinds, and the nets torn up on the way.
+# Detailed routing can stop on a pin that has no access point among the
+# routed wires around it, on a net that the round did not touch (DRT-1231
+# in run 28's ECO, at a scan enable pin). The wires of each such pin's net
+# are torn up too and the routing is run again, a few times at most.
+proc eco_route {round block {tag ""}} {
+  global out_dir route_iterations
+  set drc $out_dir/reports/5_eco_drc_$round.rpt
+  set attempt 0
+  set stopped ""
+  set torn 0
+  while {1} {
+    set route_log $out_dir/reports/5_eco_route_${round}${tag}_$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter $route_iterations]} message]} {
+      set stopped ""
+      break
+    }
+    set stopped $message
+    set handle [open $route_log]
+    set pins {}
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
+      lappend pins $pin
+    }
+    close $handle
+    set nets {}
+    foreach pin [lsort -unique $pins] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} continue
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+    step "eco round $round: detailed routing stopped: $message; tore up [llength $nets] nets at pins without access: [join [lrange $nets 0 9] {, }]"
+    incr attempt
+    if {![llength $nets] || $attempt > 3} break
+    incr torn [llength $nets]
+  }
+  if {$stopped ne ""} {
+    return [list $stopped 0 "" $torn]
+  }
+  lassign [route_violations $drc] count kinds
+  return [list "" $count $kinds $torn]
+}
+
 set kept_round 0
+set rerouted 0
 set dropped 0
 set made {}
 set slew_left 0
@@ -243,43 +294,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Route, and drop the round if the router stops or leaves more
   # violations than the route stage did
-  # Detailed routing can stop on a pin that has no access point among the
-  # routed wires around it, on a net that the round did not touch (DRT-1231
-  # in run 28's ECO, at a scan enable pin). The wires of each such pin's net
-  # are torn up too and the routing is run again, a few times at most.
-  set drc $out_dir/reports/5_eco_drc_$round.rpt
-  set attempt 0
-  set stopped ""
-  while {1} {
-    set route_log $out_dir/reports/5_eco_route_${round}_$attempt.log
-    if {![catch {tee -file $route_log [list detailed_route -output_drc $drc -verbose 1 -droute_end_iter $route_iterations]} message]} {
-      set stopped ""
-      break
+  lassign [eco_route $round $block] stopped count kinds retorn
+  incr torn $retorn
+
+  # Routed around the block's other wires, run 34's round left 3,636
+  # violations on the router (14 cells changed, 531 nets torn up). Where the
+  # level allows it, every signal wire is then torn up and the block routed
+  # again on its guides, as the route stage did, once in the stage.
+  if {($stopped ne "" || $count > $before) && !$rerouted && [setting ECO_FULL_REROUTE [expr {$level ne "sru"}]]} {
+    set rerouted 1
+    if {$stopped ne ""} {
+      step "eco round $round: detailed routing stopped: $stopped"
+    } else {
+      step "eco round $round: detailed routing left $count violations, against $before before"
     }
-    set stopped $message
-    set handle [open $route_log]
-    set pins {}
-    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]] {
-      lappend pins $pin
+    set all 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      incr all
     }
-    close $handle
-    set nets {}
-    foreach pin [lsort -unique $pins] {
-      set slash [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
-        odb::dbWire_destroy [$net getWire]
-        lappend nets [$net getName]
-      }
-    }
-    step "eco round $round: detailed routing stopped: $message; tore up [llength $nets] nets at pins without access: [join [lrange $nets 0 9] {, }]"
-    incr attempt
-    if {![llength $nets] || $attempt > 3} break
-    incr torn [llength $nets]
+    step "eco round $round: tore up the wires of all $all routed nets; routing the block again on its guides"
+    lassign [eco_route $round $block full] stopped count kinds retorn
+    incr torn $all
   }
   if {$stopped ne ""} {
     step "eco round $round: detailed routing stopped: $stopped; the round is dropped"
@@ -287,7 +324,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set drop_reason "detailed routing stopped: $stopped"
     break
   }
-  lassign [route_violations $drc] count kinds
   step "eco round $round: $count routing violations: $kinds"
   if {$count > $before} {
     step "eco round $round: detailed routing left $count violations, against $before before; the round is dropped"
