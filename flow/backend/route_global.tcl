@@ -40,18 +40,25 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage 5_route_global_before_repair
 
-# Repair, then legalize and route again only the nets that moved
-repair repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# Repair, then legalize the repairs' own cells and route again only the
+# nets that changed. Legalizing every cell here moved 3,675 um of cells in
+# all (up to 11.9 um) after 162 hold buffers in run 37, and the incremental
+# route of every moved net then overflowed at the router's south-west port
+# registers and sent one port register's 6 um net through a 120 um detour,
+# which the last slew repair buffered along its way (-110.9 ps).
+set masters [cell_masters]
 global_route -start_incremental
-detailed_placement
+repair repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+legalize_new_cells $masters
 global_route -end_incremental -allow_congestion
 step "design repaired"
 
 estimate_parasitics -global_routing
+set masters [cell_masters]
+global_route -start_incremental
 repair_setup $setup_margin $repair_tns_percent
 repair_hold $hold_margin $hold_buffer_percent
-global_route -start_incremental
-detailed_placement
+legalize_new_cells $masters
 global_route -end_incremental -allow_congestion
 step "timing repaired"
 

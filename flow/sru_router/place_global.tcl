@@ -44,8 +44,15 @@ proc port_flops {bterm} {
 
 # Every port is registered next to its pin. Before global placement, pack
 # each port's registers into the free sites nearest its pin, row by row,
-# and hold them there while the rest is placed around them.
+# and hold them there while the rest is placed around them. Each register
+# keeps port_flop_gap microns free beside it for its port buffer, its
+# output inverter and any hold buffer. Packed without gaps (run 37), the
+# south-west registers filled every site near the pins: the port buffers
+# were legalized up to 8 um away, a hold buffer then drove 11 fF of wire
+# on the way back to its register (-95.9 ps at global route), and the
+# incremental routes overflowed there.
 proc place_port_flops {} {
+  global port_flop_gap
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set rows {}
@@ -79,6 +86,7 @@ proc place_port_flops {} {
     lassign [dict get $wanted $flop] target_x target_y
     set master [$flop getMaster]
     set flop_width [$master getWidth]
+    set gap [expr {round($port_flop_gap * [[ord::get_db_block] getDefUnits])}]
     set best ""
     foreach row $rows {
       lassign $row row_y row_x0 row_x1 site
@@ -91,14 +99,14 @@ proc place_port_flops {} {
       # Nearest free gap in the row, searching outward from the target
       set taken [expr {[dict exists $used $row_y] ? [dict get $used $row_y] : {}}]
       foreach step_sites {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 16 -16 20 -20 24 -24 32 -32} {
-        set try [expr {$x + $step_sites * ($flop_width / $site + 1) * $site}]
-        if {$try < $row_x0 || $try + $flop_width > $row_x1} {
+        set try [expr {$x + $step_sites * (($flop_width + $gap) / $site + 1) * $site}]
+        if {$try < $row_x0 || $try + $flop_width + $gap > $row_x1} {
           continue
         }
         set free 1
         foreach span $taken {
           lassign $span a b
-          if {$try < $b && $try + $flop_width > $a} {
+          if {$try < $b && $try + $flop_width + $gap > $a} {
             set free 0
             break
           }
@@ -116,7 +124,7 @@ proc place_port_flops {} {
       error "place_global: no free site near the pin for [$flop getName]"
     }
     lassign $best cost row_y x
-    dict lappend used $row_y [list $x [expr {$x + $flop_width}]]
+    dict lappend used $row_y [list $x [expr {$x + $flop_width + $gap}]]
     $flop setLocation $x $row_y
     $flop setPlacementStatus FIRM
     incr moved

@@ -27,3 +27,7 @@ set clock_gate_split_sinks 24
 
 # Signal wires of the estimates 12% more capacitive, to match extraction
 set wire_cap_scale 1.12
+
+# Free row beside each port register, in microns: room for a BUFx2 and an
+# HB4 delay cell, or an inverter and a BUFx2
+set port_flop_gap 0.648
