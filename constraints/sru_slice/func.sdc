@@ -33,8 +33,15 @@ set_load 4 [all_outputs]
 set outside [at_mean_arrival clk]
 set budget 613
 
-# Reset from the top
-set_input_delay {*}$outside -max $budget [get_ports rst_n]
+# Reset from the top. It comes from the top's reset synchronizer in the
+# centre column, which the slice's east pins face from at most about 100 um,
+# so 400 ps outside leaves the slice the rest of the period to spread it over
+# its 126 um to the clock gates' enables. With the register files under the
+# north edge, the enable logic of the west rows lies 110 um from the pin,
+# and at 613 ps outside the routed slice missed setup by 9.0 ps from rst_n
+# to the clock-gate enables of u_fast_clear, u_tile and u_return (run 38).
+set reset_budget 400
+set_input_delay {*}$outside -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Quad table

@@ -93,3 +93,8 @@ proc advance_partition_clocks {corner} {
     step [format "%s clock pin advanced by %.1f ps" [$inst getName] $delay]
   }
 }
+
+# Setup repair aims this many ps above the clock, in place of the back
+# end's 0 for the top: the release loop had 0.2 ps to spare at global route
+# and -36.2 ps once routed and extracted (run 33)
+set setup_margin 25

@@ -9,9 +9,22 @@ set die_height 43.2
 set core_margin_x 1.08
 set core_margin_y 1.08
 
-# Register-file pairs from the west core edge
+# Register-file pairs against the north core edge, from pairs_from east of
+# the west core edge. The four register files draw most of the slice's
+# power; at the west core edge they put two slices' files at each end of
+# the die, away from the top's bump columns, and the top's drop read 5.39%
+# (record: Slice register files away from the die ends). From 10.0 um they
+# lie over a bump column of each supply in both the R0 and the MY copy. From
+# 15.0 um the east pair reached over the tile port's logic, and global
+# routing overflowed (90) over its R0 copy; from 10.0 um it ended with none
+# and +2.8 ps of setup (record: Slice register files under the north edge).
+# The rows of a channel under the pairs (pair_channel, on top of the
+# keep-out) hold no cells, so that the logic east of the pairs reaches their
+# pins under them.
 set pair_gap 5.4
 set pair_spacing 0.0
+set pairs_from 10.0
+set pair_channel 1.62
 
 # Tile port on the south edge, inside the span that both revisions and both
 # orientations share, and clear of the block's east tenth in the MY copy

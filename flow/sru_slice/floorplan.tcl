@@ -30,15 +30,20 @@ if {[dict size $pairs] != 2 || [llength [lindex [dict values $pairs] 0]] != 2} {
   error "floorplan: expected two pairs of register files sharing write data, found [dict values $pairs]"
 }
 
-# Place each pair from the west core edge, MY then R0, pins facing the gap
+# Place each pair against the north core edge from pairs_from, MY then R0,
+# pins facing the gap. place_macro lifts a macro by up to one M4 track to
+# put its pins on track, so the place asked for is one track lower.
 set dbu [$block getDefUnits]
-set x $core_margin_x
+set m4_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitchY] / double($dbu)}]
+set x [expr {$core_margin_x + $pairs_from}]
 foreach instances [dict values $pairs] {
   lassign $instances west east
   set ram_width [expr {[[$west getMaster] getWidth] / double($dbu)}]
-  place_macro -macro_name [$west getName] -location [list $x $core_margin_y] -orientation MY
+  set ram_height [expr {[[$west getMaster] getHeight] / double($dbu)}]
+  set y [expr {$die_height - $core_margin_y - $ram_height - $m4_pitch}]
+  place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   set x [expr {$x + $ram_width + $pair_gap}]
-  place_macro -macro_name [$east getName] -location [list $x $core_margin_y] -orientation R0
+  place_macro -macro_name [$east getName] -location [list $x $y] -orientation R0
   set x [expr {$x + $ram_width + $pair_spacing}]
   step "pair [$west getName] [$east getName]"
 }
@@ -54,9 +59,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut rows around the keep-outs and add taps
+# Cut rows around the keep-outs and add taps. The pairs stand against the
+# north core edge, so the wider y keep-out only takes the channel's rows
+# under them.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo_x -halo_width_y $halo_y
+  -halo_width_x $halo_x -halo_width_y [expr {$halo_y + $pair_channel}]
 
 # Tile port on the south edge
 set tile_pins [concat \

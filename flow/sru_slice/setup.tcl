@@ -13,3 +13,11 @@ set macro_halo {0.54 1.08}
 
 # Global placement target density
 set place_density 0.62
+
+# Clock gates over more than this many registers are split by place before
+# the tree, each with its subtree's root buffer moved in front of it, as in
+# the router. With the register files against the north edge, the enables
+# of the u_fast_clear, u_return and u_write gates, clocked about 150 ps
+# ahead of the flops' mean, missed setup by 16.5 ps from rst_n (record:
+# Slice register files away from the die ends).
+set clock_gate_split_sinks 24
