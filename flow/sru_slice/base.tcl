@@ -18,13 +18,9 @@ set core_margin_y 1.08
 # 15.0 um the east pair reached over the tile port's logic, and global
 # routing overflowed (90) over its R0 copy; from 10.0 um it ended with none
 # and +2.8 ps of setup (record: Slice register files under the north edge).
-# The rows of a channel under the pairs (pair_channel, on top of the
-# keep-out) hold no cells, so that the logic east of the pairs reaches their
-# pins under them.
 set pair_gap 5.4
 set pair_spacing 0.0
 set pairs_from 10.0
-set pair_channel 1.62
 
 # Tile port on the south edge, inside the span that both revisions and both
 # orientations share, and clear of the block's east tenth in the MY copy

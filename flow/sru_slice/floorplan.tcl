@@ -59,11 +59,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Cut rows around the keep-outs and add taps. The pairs stand against the
-# north core edge, so the wider y keep-out only takes the channel's rows
-# under them.
+# Cut rows around the keep-outs and add taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo_x -halo_width_y [expr {$halo_y + $pair_channel}]
+  -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Tile port on the south edge
 set tile_pins [concat \
