@@ -118,6 +118,26 @@ set eco_hold_percent 5
 # without an access point (DRT-1231).
 set eco_slew_margin 10
 set eco_cap_margin 10
+
+# Setup repair in a round only resizes cells and swaps their Vt, which keeps
+# every net's pins: buffering needs the incremental global route, on which
+# repair stopped (RSZ-0074) and whose guides then broke detailed routing.
+# Its margin in ps covers the routing of the round's changes. The routed
+# router of run 38 missed setup by 0.7 ps on two clock-gate enables, which
+# no stage after the global route repairs.
+set eco_setup_margin 5
+proc eco_setup_repair {margin} {
+  set flops [get_lib_cells [lmap cell $::setup_sized_flops {string cat */ $cell}]]
+  unset_dont_use $flops
+  repair repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -skip_last_gasp -repair_tns 100
+  set_dont_use $flops
+}
+
+# Worst setup slack in ps over both corners
+proc eco_setup_slack {} {
+  return [expr {min([lindex [corner_slack slow max] 2], [lindex [corner_slack fast max] 2])}]
+}
 # Route the round, as {stopped count kinds torn}: the router's error if it
 # stopped, its violations and their kinds, and the nets torn up on the way.
 # Detailed routing can stop on a pin that has no access point among the
@@ -176,6 +196,10 @@ set slew_left 0
 set cap_left 0
 set torn_total 0
 set open_total 0
+set setup_left [expr {[eco_setup_slack] < 0.0}]
+set best_round 0
+set best_score 0
+set best_figures {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Snapshot every net's pins and every instance's place, so that only the
@@ -201,6 +225,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   if {$round == 1 || $slew_left || $cap_left} {
     repair repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  }
+  if {$setup_left} {
+    eco_setup_repair $eco_setup_margin
   }
   repair_hold $eco_hold_margin $eco_hold_percent
 
@@ -343,19 +370,47 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     flow/backend/extract.tcl >@ stdout 2>@ stderr
   annotate_spef $out_dir/5_eco_$round.spef
   set kept_round $round
-  report_stage 5_eco
+  report_stage 5_eco_$round
 
-  # Check what the round left. Slew and capacitance alone bring another
-  # round only while each round leaves fewer.
+  # Check what the round left, and keep the best round so far: fewest hold
+  # misses made, then fewest slew and capacitance violations, then the
+  # least setup miss. Another round runs while something is left and the
+  # round did better than the best before it. Run 38's router round left 12
+  # slew violations on scan-enable pins of nets that it had routed again,
+  # against 6 before it, and the rule of fewer violations each round
+  # stopped the ECO there.
   set made [eco_hold_misses $misses_before]
   set slew_left [sta::max_slew_violation_count]
   set cap_left [sta::max_capacitance_violation_count]
-  step "eco round $round: [dict size $made] hold misses made by the ECO, $slew_left slew and $cap_left capacitance violations"
+  set setup_slack [eco_setup_slack]
+  set setup_left [expr {$setup_slack < 0.0}]
+  step [format "eco round %d: %d hold misses made by the ECO, %d slew and %d capacitance violations, setup %.1f ps" \
+    $round [dict size $made] $slew_left $cap_left $setup_slack]
   set left [expr {$slew_left + $cap_left}]
-  if {![dict size $made] && (!$left || $left >= $violations)} {
+  set score [expr {[dict size $made] * 1e6 + $left * 1e3 + max(0.0, -$setup_slack)}]
+  set improved [expr {!$best_round || $score < $best_score}]
+  if {$improved} {
+    set best_round $round
+    set best_score $score
+    set best_figures [list $made $slew_left $cap_left]
+  }
+  if {![dict size $made] && !$left && !$setup_left} {
+    break
+  }
+  if {!$improved} {
     break
   }
   set violations $left
+}
+if {$best_round} {
+  if {$best_round != $kept_round} {
+    step "eco: round $best_round did best, and is kept in place of round $kept_round"
+  }
+  set kept_round $best_round
+  lassign $best_figures made slew_left cap_left
+  foreach kind {summary timing} {
+    file copy -force $out_dir/reports/5_eco_${kept_round}_$kind.rpt $out_dir/reports/5_eco_$kind.rpt
+  }
 }
 
 # Keep the last round that was routed and extracted. Without one, keep the
