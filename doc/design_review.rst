@@ -96,7 +96,8 @@ First review
      - Bench run ``test=reset_core`` (core reset in mid-traffic with the
        shader stalled, then an access in the first cycle after reset);
        ``test=regw_reset`` (reset in mid-stall); gate-level simulation of the
-       same runs (planned, with the first full sign-off run).
+       same runs on the final netlists of the slice and the router in their
+       sign-off runs (runs 40 and 39, gatesim 24 of 24 items each).
    * - R7
      - A result with ``res_mask`` 0x00FF for a quad issued with 0x000F
        overwrites another quad's samples 4 to 7. A result tagged with a
@@ -251,5 +252,7 @@ descriptions.
        and with ready low, then the first transfer after reset, 9 edges
        after acceptance, and a free quad behind a one-cycle stall, at edge
        10 in a stream); assertions in every run on the flags, the valid
-       register, the select copies and the queue's fill; the router's STA of
-       the ``regw`` outputs and of ``regw_ready`` (planned).
+       register, the select copies and the queue's fill; the router's
+       sign-off timing of run 39, in which every path from ``regw_ready`` and
+       to the ``regw`` outputs meets setup and hold at every corner (worst
+       setup +0.04 ps at SS, from ``res_valid``).

@@ -98,3 +98,32 @@ route. Another round runs while something is left and the round did better
 than the best before it, and the best round is kept. On run 38's routed
 block the repair took setup from -0.96 ps to +6.2 ps (one Vt swap, one pin
 swap) before routing.
+
+Run 39
+------
+
+Run 39 repeated the ECO of run 38's routed block with the change above, at
+commit ef9be32. Round 1 took setup to +0.1 ps and left the 12 scan-enable
+slew violations of net8872; round 2 added one cell, routed with 0
+violations and left none. The final database: setup +0.1 ps at SS, hold
++5.1 ps at FF, 0 slew or capacitance violations, 0 routing violations.
+
+Sign-off of run 39 (``signoff run signoff/sru_router.toml -D variant=base
+-j 5 --record``): SIGNOFF PASS, 26 checks passed, the router's figures
+written to ``runs/signoff.csv``. Its lines:
+
+.. code-block:: text
+
+   setup/func/SS: 4e-05 ns (at least 0), res_valid to u_result_clock_gate.u_icg_split_1/ENA
+   output_setup/func/SS: 0.006184 ns (at least 0), u_queue.g_select_copy[5].u_select.value_reg/QN to regw_data[137]
+   hold/func/SS: 0.014096 ns (at least 0), unpack_enable[11]_reg/QN to u_queue.g_entry[0].stored[393]_reg/SI
+   port_skew/func/SS/clk: 0.031888 ns (at most 0.04715); 0 of 2813 port registers over
+   slew/func/TT: 50.865 ps (at most 60), wr_mask[0]_reg/CLK; 0 of 7474 pins over
+   drop/VDD: 0.437 % (at most 1); drop/VSS: 0.41029 % (at most 1)
+   SIGNOFF PASS sru_router-base: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The run before it without ``--record`` had failed only on the three pending
+rows of the router, which nothing failed any longer, and on the record of
+run 26's figures. ``make check-scan-shift LEVEL=sru_router
+SCAN_SHIFT_STAGE=final`` passed on run 38's final netlist (20 chains, 812
+cycles); run 39 changed two cells and was not flushed again.

@@ -4,34 +4,34 @@ sru_router-base,bench_free_quad_latency,9
 sru_router-base,bench_quads_per_kcycle,1000
 sru_router-base,bench_window_end_ns,4252
 sru_router-base,bench_window_start_ns,480
-sru_router-base,cell_area_um2,5381.22
+sru_router-base,cell_area_um2,5352.36
 sru_router-base,core_area_um2,8727
 sru_router-base,die_area_um2,9437.34
 sru_router-base,excepted_endpoints,4
 sru_router-base,exceptions,4
-sru_router-base,hold_slack_ns,-0.008673
+sru_router-base,hold_slack_ns,0.00507
 sru_router-base,max_delays_ns,21.886
 sru_router-base,period_ns,0.943
-sru_router-base,power_mw,21.5056
-sru_router-base,setup_slack_ns,-0.098421
-sru_router-base,synth_cells,25308
-sru_router-base,timed_endpoints,32276
-sru_router-base,wire_length_um,407097
+sru_router-base,power_mw,24.7799
+sru_router-base,setup_slack_ns,4e-05
+sru_router-base,synth_cells,22686
+sru_router-base,timed_endpoints,33028
+sru_router-base,wire_length_um,388755
 sru_slice-base,bench_cycles,5760
 sru_slice-base,bench_free_quad_latency,9
 sru_slice-base,bench_quads_per_kcycle,1000
 sru_slice-base,bench_window_end_ns,4252
 sru_slice-base,bench_window_start_ns,480
-sru_slice-base,cell_area_um2,1711.28
+sru_slice-base,cell_area_um2,1768.92
 sru_slice-base,core_area_um2,5079.44
 sru_slice-base,die_area_um2,5442.16
 sru_slice-base,excepted_endpoints,6
 sru_slice-base,exceptions,4
-sru_slice-base,hold_slack_ns,0.004361
+sru_slice-base,hold_slack_ns,0.007067
 sru_slice-base,max_delays_ns,21.886
 sru_slice-base,period_ns,0.943
-sru_slice-base,power_mw,40.763
-sru_slice-base,setup_slack_ns,0.002235
+sru_slice-base,power_mw,42.2293
+sru_slice-base,setup_slack_ns,0.011092
 sru_slice-base,synth_cells,7722
-sru_slice-base,timed_endpoints,11932
-sru_slice-base,wire_length_um,92653
+sru_slice-base,timed_endpoints,12172
+sru_slice-base,wire_length_um,98976
