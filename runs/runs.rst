@@ -416,3 +416,69 @@ run. The records explain each run.
      - 0 / 20 slew (router) / 0
      - 
      - Rebuild of every level on a new machine
+   * - 37
+     - sru_router
+     - 17a70d0 at 8 threads
+     - global route
+     - -110.9
+     - -713.3
+     - 0.0
+     - 15
+     - 
+     - 
+     - Router: room beside the port registers, repairs that keep the placement
+   * - 37
+     - sru_slice
+     - 17a70d0 with the register files under the north edge from 15 um
+     - detailed route and ECO, 0 violations; stopped before finish
+     - -9.0
+     - -104.5
+     - 0.0
+     - 0
+     - 0 routing
+     - 
+     - Slice register files under the north edge
+   * - 38
+     - sru_router
+     - 8b27b7a (port-register gaps, repairs legalize only their cells)
+     - routed, ECO (12 slew left), GDS, whole sign-off: FAIL (setup -0.65 ps, 12 scan-enable slew pins)
+     - -1.0 routed, -0.65 in sign-off
+     - -1.4
+     - 0.0
+     - 0
+     - 0 routing
+     - 61.3%, 29,122 cells
+     - Router: room beside the port registers, repairs that keep the placement
+   * - 38
+     - sru_slice
+     - 34158b1 (reset budget 400 ps, pairs from 15 um)
+     - global route, stopped in its repair
+     - +3.2 after the tree
+     - 
+     - 
+     - 90
+     - 
+     - 
+     - Slice register files under the north edge
+   * - 39
+     - sru_router
+     - ef9be32 (ECO setup repair, best round kept)
+     - ECO of run 38's routed block, GDS, whole sign-off: SIGNOFF PASS
+     - +0.04 (sign-off)
+     - 0.0
+     - +14.1 (SS), +5.1 (worst)
+     - 0
+     - 0 (drc and lvs pass)
+     - 61.3%, 29,132 cells
+     - Router: room beside the port registers, repairs that keep the placement
+   * - 40
+     - sru_slice
+     - 943c395 (pairs from 10 um)
+     - GDS and whole sign-off: SIGNOFF PASS
+     - +11.1 (sign-off)
+     - 0.0
+     - +16.0 (SS), +7.1 (worst)
+     - 0
+     - 0 (drc and lvs pass)
+     - 56.9%, 10,374 cells
+     - Slice register files under the north edge

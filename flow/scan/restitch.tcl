@@ -212,6 +212,9 @@ namespace eval restitch {
 
   # Chain report and order of the new stitching, in the format of the first
   proc write_reports {folder orders} {
+    # A later revision's first stitching report lies in this same folder,
+    # so its clocks are read before the file is written again
+    set clocks [chain_clocks]
     set report [open $folder/scan_chains.txt w]
     set order_file [open $folder/scan_order.txt w]
     puts $report "# Scan chains of $::env(LEVEL), $::env(VARIANT), reordered by clock leaf after the tree"
@@ -219,7 +222,6 @@ namespace eval restitch {
     puts $report "# scan_out shows the complement of the bit shifted in length cycles before."
     puts $report "# chain scan_in scan_out clock length parity first last"
     puts $order_file "# chain position instance"
-    set clocks [chain_clocks]
     dict for {index flops} $orders {
       set length [llength $flops]
       puts $report [format "%d scan_in\[%d\] scan_out\[%d\] %s %d %d %s %s" $index $index $index \
