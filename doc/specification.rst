@@ -249,7 +249,11 @@ delay, in functional mode. The block's own budgets (330 ps on the shader
 buses, 425 ps on the quad intake, 470 ps on the tile ports) are met at the
 partitions' pins with the same 330 ps inside, because the stubs from the die
 edge to the router (3 um) and to the slices' tile pins (up to about 100 um on
-M7) fit in the remaining time. In shift mode every port has half the 10 ns
+M7) fit in the remaining time. The slice's reset input is the exception: it
+comes from the top's reset synchronizer in the centre column, which the
+slice's east pins face from at most about 100 um, so it has 400 ps outside
+the slice and the slice spreads it over its whole width in the rest. In
+shift mode every port has half the 10 ns
 shift period outside it.
 
 Register-file hold and clock advance
@@ -295,7 +299,11 @@ um tall. The plan's first outlines (slices of 154 x 43 um, a router of 134 x
 
 Each slice places its four register files as two mirrored pairs (R0 and MY)
 whose pin edges face a shared gap of at least 3 um, which holds the bank
-selects and any hold buffers. The datapath runs from the pairs toward the
+selects and any hold buffers. The pairs stand against the slice's north core
+edge from 10 um east of its west core edge (x 11.08 to 55.32 um), where
+they lie over a bump column of each supply of the top in both the R0 and the
+MY copy of the slice. They draw most of the slice's power, and at the die
+ends, away from the bumps, they set the top's drop at 5.39%. The datapath runs from the pairs toward the
 slice's edge that faces the centre column, where its pins to the router and
 the top stand. The tile port's pins are on the slice's south edge. A north
 slice's tile port runs over its south neighbour on M7 to the die's south edge.

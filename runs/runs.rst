@@ -482,3 +482,36 @@ run. The records explain each run.
      - 0 (drc and lvs pass)
      - 56.9%, 10,374 cells
      - Slice register files under the north edge
+   * - 41
+     - sru
+     - 6e69d36 (top setup repair aims 25 ps high)
+     - every stage to GDS; ECO round dropped (7 violations); whole sign-off: every check but setup passes
+     - -12.4 routed, -12.4 in sign-off
+     - -136.6
+     - +2.3 (worst)
+     - 0
+     - 0 routing; DRC and LVS clean; IR 1.11%
+     - 80.3%, 20,789 cells
+     - Top on the signed-off partitions
+   * - 42
+     - sru_slice short
+     - ab787c3
+     - global route, stopped
+     - +0.5 after the tree, -39.7 before repair
+     - -1,708.1
+     - 
+     - 85
+     - 
+     - 
+     - Second revision: first global routes of the partitions
+   * - 43
+     - sru_router short
+     - ab787c3
+     - global route, stopped
+     - +2.5 after the tree, -156.3 before repair
+     - -8,885.8
+     - 
+     - 661
+     - 
+     - 
+     - Second revision: first global routes of the partitions

@@ -47,7 +47,9 @@ Sign-off
 database, from a checkout of commit 32d89e0 whose build folder held a copy
 of the run's routed database, finished and streamed by the flow's own
 finish script and stream command while the ECO stage ran (the ECO then
-dropped its round, so the flow's final database is the same). Its lines:
+dropped its round). The flow's own final database, finished later by
+``make``, is byte-identical to the one signed off; its GDS differs from the
+signed-off stream in 736 bytes, which were not inspected further. Its lines:
 
 .. code-block:: text
 

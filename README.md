@@ -8,26 +8,31 @@ the ASAP7 PDK for 1.06 GHz at the slow corner: a top level with its own quad
 table, four hardened bank slices and a hardened sample router, with 17
 register-file macros on a die of 462 x 96 um.
 
-![Routed top (run 33, 4 violations left): the partitions drawn as outlines, the top's own logic under the router, and the tile wires across the slices](runs/pictures/sru_base_routed.png)
+![Routed top (run 41): the partitions drawn as outlines, the router under the north edge and the top's own logic under it, with the slices' register files against their outer edges](runs/pictures/sru_base_routed.png)
 
 ![Routed bank slice (run 40), 126 x 43.2 um, its four register files against the north edge from 11 um](runs/pictures/sru_slice_base_routed.png)
 
 ![Routed sample router (run 39), 187.9 x 50.2 um, routed clean on M2 to M6](runs/pictures/sru_router_base_routed.png)
 
-The design is not signed off. Both hardened partitions give SIGNOFF PASS in
-whole sign-off runs: the bank slice (run 40: setup +11.1 ps at SS, hold
-+7.1 ps, IR drop 0.70%, 0 DRC), with its register files now against its
-north edge so that they lie over the top's bump columns, and the sample
-router (run 39: setup +0.04 ps at SS, hold +5.1 ps, IR drop 0.44%, 0 DRC),
-whose port registers now keep room beside them for their buffers (run
-records: Slice register files under the north edge; Router: room beside
-the port registers, repairs that keep the placement). The top is being
-rebuilt on these partitions (run 41); its last whole figures are older
-(run 36: -39.4 ps of setup, 2 routing violations; sign-off of run 25: IR
-drop 5.39%). The second revision's partitions are being routed. Every miss
-stands in `signoff/pending` (see Status). The RTL was frozen at commit
-766a13c; the router's output stage changed after it, with run 26's report
-as the reason.
+The design is not signed off, and release 1.0 is not made. Both hardened
+partitions give SIGNOFF PASS in whole sign-off runs: the bank slice (run
+40: setup +11.1 ps at SS, hold +7.1 ps, IR drop 0.70%, 0 DRC), with its
+register files now against its north edge so that they lie over the top's
+bump columns, and the sample router (run 39: setup +0.04 ps at SS, hold
++5.1 ps, IR drop 0.44%, 0 DRC), whose port registers now keep room beside
+them for their buffers. The top, rebuilt on them (run 41), routes clean and
+passes every check of its whole sign-off run except setup: -12.4 ps at SS
+in its own release loop (45 endpoints) and -5.1 ps on one scan output. Its
+IR drop is 1.11% in sign-off (5.39% in run 25) and 1.53% in the spread
+check, and its DRC and LVS are clean. Flat timing across the levels reads
+-17.8 ps of setup and -2.9 ps of hold, and `u_slice0` is clocked 66.9 ps
+after the top's registers. The second revision's partitions overflow at
+global route. Every miss stands in `signoff/pending` (see Status). The
+figures come from commits ef9be32 (router), 943c395 (slice) and 6e69d36
+(top; run records: Router: room beside the port registers, repairs that
+keep the placement; Slice register files under the north edge; Top on the
+signed-off partitions). The RTL was frozen at commit 766a13c; the router's
+output stage changed after it, with run 26's report as the reason.
 
 ## Targets and results
 
@@ -42,13 +47,14 @@ as the reason.
 | placed slack at SS, top | no worse than -47 ps | -0.8 ps (ideal clocks, placed partition views) | run 6, bf9df95 |
 | clock, slice | 943 ps at SS with OCV, hold at FF | +11.1 ps setup (SS), +7.1 ps hold | sign-off of run 40, 943c395 |
 | clock, router | 943 ps at SS with OCV, hold at FF | +0.04 ps setup (SS), +5.1 ps hold | sign-off of run 39, ef9be32 |
-| clock, top | 943 ps at SS with OCV, hold at FF | run 25 in sign-off: -37.8 ps setup, -33.7 ps hold; run 33 routed and extracted on run 26's router views: -36.2 ps setup (its own release loop), -25.5 ps hold (FF, into the quad queue's register file); flat: -48.8 ps setup, -31.7 ps hold (runs 25 and 26) | `--only slack` on run 25, dde2aa1; route stage of run 33; `make check-flat-timing` |
+| clock, top | 943 ps at SS with OCV, hold at FF | -12.4 ps setup (SS, release loop, 45 endpoints), -5.1 ps output setup (one scan output), every hold check met; flat across the levels: -17.8 ps setup, -0.1 ps hold (func), -2.9 ps hold (shift) | sign-off of run 41, 6e69d36; `make check-flat-timing` on runs 39 to 41 |
 | utilization at floorplan | 50% | slice 50.0% (b16c6f6), router 52.0% (766a13c) | `make check-utilization` |
-| Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5% (final, runs 40 and 39), top 2.8% (run 25) | stage summaries; `make check-vt` on runs 15, 26 and 25 |
-| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 90,961 in the final databases | runs 15, 26 and 25 |
-| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70% (run 40), router 0.44% (run 39); top 5.39% in sign-off of run 25, with the slices' register files at the die ends, and 1.53% in `make check-ir-spread` on a trial with them from 11 um under the north edge | sign-off runs of runs 40, 39 and 25; run records Top power grid and Slice register files away from the die ends |
-| layers | partitions to M6, top to M7 | slice and router routed on M2 to M6 with 0 routing violations (runs 40 and 39); top to M7 with 2 routing violations left by run 36 | sign-off runs of runs 40 and 39; route stage of run 36 |
-| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; not yet routed | `make check-kept-pins` at placement, c02964a |
+| Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5%, top 2.9% | `make check-vt` on runs 40, 39 and 41 |
+| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,435 in the final databases (slice 10,374 each, router 29,132, top 20,789) | runs 40, 39 and 41 |
+| outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | sign-off goal of run 41 |
+| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%, top 1.11% in sign-off; 1.53% in `make check-ir-spread`, each partition's current spread over its pin straps | sign-off runs of runs 40, 39 and 41 |
+| layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | sign-off runs of runs 40, 39 and 41 |
+| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; its partitions overflow at global route (slice 85, router 661), so it is not routed | `make check-kept-pins` at placement, c02964a; runs 42 and 43 |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
 
@@ -59,8 +65,9 @@ Murphi models (`make model`), the RTL of every level, the self-checking
 testbench with its twelve runs, the constraints of every level in both modes,
 synthesis, scan replacement and stitching, the floorplan, power grid and
 placement of every level, every level through clock tree, routing, ECO,
-fill and GDS, and whole sign-off runs of the slice and the router, both
-SIGNOFF PASS (runs 40 and 39). `make signoff` rebuilds every level to GDS
+fill and GDS, whole sign-off runs of the slice and the router, both
+SIGNOFF PASS (runs 40 and 39), and a whole sign-off run of the top, which
+passes every check but setup (run 41). `make signoff` rebuilds every level to GDS
 and runs sign-off and the own checks, `make signoff VARIANT=short` does the
 same for the second revision from the base's netlist, and `make handoff`
 writes every level's views under `build/handoff/`. CI also runs coverage at
@@ -68,21 +75,23 @@ every level and every own check on a broken input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top: run 41 rebuilds it on the partitions of runs 39 and 40. Its
-  last whole figures (run 36: setup -39.4 ps in the `u_control` release
-  loop, 2 routing violations, `u_slice0` clocked 63.9 ps after the top's
-  registers) predate them, and no whole sign-off run of the top is
-  recorded.
-- IR drop at the top: 5.39% in the sign-off of run 25, with the slices'
-  register files at the die ends; they now stand under the slice's north
-  edge, which read 1.53% in the spread check of a trial.
-- Flat timing and cross-level skew were last measured on runs 25 and 26
-  (`make check-flat-timing`: setup -48.8 ps, hold -31.7 ps; `make
-  check-clock-skew`: the top's flops 100.5 ps, the router's offset +87.5
-  ps).
-- The second revision's partitions are being routed; its top is placed
-  only, and `make handoff` has been tried on the base's databases only.
-  Release 1.0 is not made.
+- Setup at the top (run 41): -12.4 ps in the release loop of `u_control`
+  (met with 25 ps to spare at global route), and -5.1 ps from `u_slice3`'s
+  scan output to the `scan_out[25]` port in the functional mode. The ECO
+  round that resized cells for them was routed with 7 violations and
+  dropped, so the final database is the routed one.
+- Flat timing (`make check-flat-timing`): setup -17.8 ps from the tile
+  ports through the top's hold cells into `u_slice0`'s clock gates, hold
+  -0.1 ps (func) and -2.9 ps (shift), and 3 endpoints unconstrained in
+  shift.
+- Cross-level skew (`make check-clock-skew`): `u_slice0`'s flops arrive
+  66.9 ps after the top's own, against 47 ps; the ECO's balance only adds
+  delay, and four delay buffers stand in front of that pin from the tree.
+- The whole sign-off run of the top is not yet recorded with `--record`.
+- The second revision's partitions overflow at global route at 55%, so
+  its routing, its top, its sign-off runs and the comparison of its final
+  pins are not run. `make handoff` has been tried on the base's databases
+  only. Release 1.0 is not made.
 
 Known weaknesses: four mutants survive the bench, and in each the
 specification leaves the changed behaviour free (round-robin order among
