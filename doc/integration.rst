@@ -205,50 +205,30 @@ Open items
 ----------
 
 The design is not signed off. Every item below stands open in the sign-off
-records with this figure, and applies to the base revision. The second
+records with this figure, and applies to the base revision. The slice
+(run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off runs;
+the top (run 41) passes every check of its whole run but setup. The second
 revision has been floorplanned and placed only.
 
 ======================= =========================================================
 item                    figure
 ======================= =========================================================
-router timing           setup -98.4 ps at SS (-31.2 ps at TT), every failing path
-                        from ``regw_ready``, 564 endpoints; hold -8.7 ps at FF on
-                        one scan input (sign-off of run 26). Run 28, with the
-                        rebuilt output stage, routes clean with -40.1 ps of setup
-                        at SS before its ECO, whose round was dropped
-                        (DRT-1231); its sign-off is not yet run
-router clocks           ``read_context[24]_reg/CLK`` at 84.4 ps of slew at TT
-                        against 60 ps (sign-off of run 26)
-router slews            10 pins over the 320 ps slew limit at SS (worst 354.1 ps)
-                        and 7 at FF (sign-off of run 26)
-top routing             510 routing violations and 231 shorts (sign-off of run
-                        25); run 30 had 6,116 violations after its second pass
-top drop                5.39% on VDD and 4.42% on VSS against 2.0% (sign-off of
-                        run 25); ``make check-ir-spread`` reads 5.59% and 4.84%
-                        on run 25, and 2.82% and 2.57% on a placed trial with
-                        the wider M8 and M9
-top DRC                 16 markers in 5 judged rules on the GDS of run 25
-top LVS                 7 shorts where the route stage left its violations (GDS
-                        of run 25)
-top timing              setup -37.8 ps at SS in the top's own logic, hold
-                        -33.7 ps at SS from ``regw_ready`` into the router (run
-                        25 on the views of run 26's router); run 30 at global
-                        route: -5.2 ps setup, 0.0 ps hold
-top electrical          43 pins over the 320 ps slew limit at SS (worst
-                        396.9 ps), and 2,136 ports that reach a partition's pin
-                        with no buffer at the top (sign-off of run 25); run 30
-                        buffers every port next to its pin
-top record              no whole sign-off run of the top has been recorded
-levels                  the router's whole sign-off run fails (run 26)
-flat timing             setup -48.8 ps at SS in func, hold -20.1 ps at FF in func
-                        and -31.7 ps in shift, 3 endpoints unconstrained in shift
-                        (the top of run 25, the router of run 26)
-clock skew              100.5 ps among the top's flops against 94 ps, and the
-                        router's flops up to +87.5 ps from the top's own against
-                        47 ps (runs 15, 26 and 25)
-second revision         placed only; the final databases, the sign-off runs of
-                        each level and the comparison of the final pins are not
-                        yet run
+top timing              setup -12.4 ps at SS in the top's own release loop (45
+                        endpoints) and -5.1 ps from ``u_slice3``'s scan output
+                        to ``scan_out[25]`` in func; every hold check met
+                        (sign-off of run 41)
+top record              the whole run of the top is not yet recorded with
+                        ``--record``
+flat timing             setup -17.8 ps at SS in func (from the tile ports through
+                        the top's hold cells into ``u_slice0``'s clock gates),
+                        hold -0.1 ps at FF in func and -2.9 ps in shift, 3
+                        endpoints unconstrained in shift (runs 39 to 41)
+clock skew              ``u_slice0``'s flops arrive +66.9 ps from the top's own,
+                        against 47 ps (run 41); flop skew passes at every level
+second revision         its partitions overflow at global route at 55% (slice
+                        85, router 661), so the final databases, the sign-off
+                        runs of each level and the comparison of the final pins
+                        are not run
 second revision bumps   the last VSS pad meets one M9 strap of its group
                         (see Power); the second revision's drop is not yet
                         analysed
