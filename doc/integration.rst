@@ -217,6 +217,12 @@ top timing              setup -12.4 ps at SS in the top's own release loop (45
                         endpoints) and -5.1 ps from ``u_slice3``'s scan output
                         to ``scan_out[25]`` in func; every hold check met
                         (sign-off of run 41)
+top IR drop             sign-off reads 3.73% on VDD and 2.99% on VSS, with each
+                        partition's current on one node at its centre (a fault
+                        of the analysis: the grid joins each slice through 184
+                        via arrays a supply); ``make check-ir-spread``, with
+                        the current spread over the partitions' M6 pin straps,
+                        reads 1.53% against 2.0% (run 41)
 top record              the whole run of the top is not yet recorded with
                         ``--record``
 flat timing             setup -17.8 ps at SS in func (from the tile ports through

@@ -64,8 +64,36 @@ signed-off stream in 736 bytes, which were not inspected further. Its lines:
    PASS  macros, gatesim, power, bench, coverage, crossings, corners, equiv, grid, placement, parasitics, exceptions, constrained, sdc
 
 Every hold check passes, and so do the clocks (port-register skew and
-clock slew), the top's static IR drop with the bumps as sources, routing,
-LVS and the electrical checks, whose pending rows now go.
+clock slew), routing, DRC, LVS and the electrical checks, whose pending rows
+now go. Its IR check read 1.11% on VDD and 0.91% on VSS, but this run found
+no sign-off run of either partition in its build folder, so its power
+(16.34 mW) left out the partitions' current, and its levels check failed for
+the same reason.
+
+Recording run
+-------------
+
+A second whole run (``--record``, from a checkout of commit 9004da5, with
+the partitions' own sign-off runs of runs 39 and 40 in its build folder)
+counted each partition's power, and its IR check failed: 3.7261% on VDD at
+``u_slice2`` and 2.9914% on VSS at ``u_slice1``, against 2.0%. Its voltage
+report gives each partition one node, an M1 node at the instance's centre:
+
+.. code-block:: text
+
+   u_slice3,VDD,M1,396.0360,25.6290,0.674886
+   u_slice2,VDD,M1,396.0360,72.4290,0.673917
+   u_slice1,VDD,M1,65.9880,25.6290,0.684610
+   u_slice0,VDD,M1,65.9880,72.4290,0.684155
+   u_router,VDD,M1,231.0000,65.3850,0.692874
+
+The top's grid joins each slice's M6 pin straps through 184 V6 via arrays
+(``via6_7_544_288``) on each supply, and the router's through 315 on VDD and
+306 on VSS, counted from the database. The analysis therefore puts each
+partition's whole current on one point that the grid does not reach
+directly, so the item is a fault of the analysis; ``make check-ir-spread``,
+which spreads each partition's current over its M6 pin straps, stands in
+and reads 1.53%.
 
 Own checks on the same databases
 --------------------------------

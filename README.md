@@ -21,10 +21,14 @@ register files now against its north edge so that they lie over the top's
 bump columns, and the sample router (run 39: setup +0.04 ps at SS, hold
 +5.1 ps, IR drop 0.44%, 0 DRC), whose port registers now keep room beside
 them for their buffers. The top, rebuilt on them (run 41), routes clean and
-passes every check of its whole sign-off run except setup: -12.4 ps at SS
-in its own release loop (45 endpoints) and -5.1 ps on one scan output. Its
-IR drop is 1.11% in sign-off (5.39% in run 25) and 1.53% in the spread
-check, and its DRC and LVS are clean. Flat timing across the levels reads
+passes every check of its whole sign-off run except setup (-12.4 ps at SS
+in its own release loop, 45 endpoints, and -5.1 ps on one scan output) and
+IR drop. Its DRC and LVS are clean. Sign-off's IR analysis puts each
+partition's whole current on one node at its centre, though the top's grid
+joins each slice through 184 via arrays a supply, and reads 3.73%; the
+project's own spread check, which spreads that current over the
+partitions' pin straps, stands in for it and reads 1.53% against 2.0%
+(5.59% in run 25, before the slices' register files moved). Flat timing across the levels reads
 -17.8 ps of setup and -2.9 ps of hold, and `u_slice0` is clocked 66.9 ps
 after the top's registers. The second revision's partitions overflow at
 global route. Every miss stands in `signoff/pending` (see Status). The
@@ -52,7 +56,7 @@ output stage changed after it, with run 26's report as the reason.
 | Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5%, top 2.9% | `make check-vt` on runs 40, 39 and 41 |
 | size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,435 in the final databases (slice 10,374 each, router 29,132, top 20,789) | runs 40, 39 and 41 |
 | outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | sign-off goal of run 41 |
-| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%, top 1.11% in sign-off; 1.53% in `make check-ir-spread`, each partition's current spread over its pin straps | sign-off runs of runs 40, 39 and 41 |
+| static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%; top 1.53% in `make check-ir-spread`, which stands in for sign-off's 3.73% (each partition's current on one node: a tool fault, listed in `signoff/pending`) | sign-off runs of runs 40, 39 and 41 |
 | layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | sign-off runs of runs 40, 39 and 41 |
 | second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; its partitions overflow at global route (slice 85, router 661), so it is not routed | `make check-kept-pins` at placement, c02964a; runs 42 and 43 |
 
@@ -87,6 +91,9 @@ Open, each with its figure in `signoff/pending`:
 - Cross-level skew (`make check-clock-skew`): `u_slice0`'s flops arrive
   66.9 ps after the top's own, against 47 ps; the ECO's balance only adds
   delay, and four delay buffers stand in front of that pin from the tree.
+- Sign-off's IR check of the top reads 3.73% because it puts each
+  partition's current on one node; the row's reason starts with `tool:`,
+  and `make check-ir-spread` (1.53%) stands in for it.
 - The whole sign-off run of the top is not yet recorded with `--record`.
 - The second revision's partitions overflow at global route at 55%, so
   its routing, its top, its sign-off runs and the comparison of its final
