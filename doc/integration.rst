@@ -223,8 +223,6 @@ top IR drop             sign-off reads 3.73% on VDD and 2.99% on VSS, with each
                         via arrays a supply); ``make check-ir-spread``, with
                         the current spread over the partitions' M6 pin straps,
                         reads 1.53% against 2.0% (run 41)
-top record              the whole run of the top is not yet recorded with
-                        ``--record``
 flat timing             setup -17.8 ps at SS in func (from the tile ports through
                         the top's hold cells into ``u_slice0``'s clock gates),
                         hold -0.1 ps at FF in func and -2.9 ps in shift, 3

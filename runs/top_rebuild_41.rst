@@ -127,3 +127,9 @@ Causes left
 - The ECO round's setup resizes and hold cells are routed around the top's
   kept wires, and that routing left 7 violations, so nothing of the ECO was
   kept.
+
+The recording run ended ``SIGNOFF FAIL sru-base (not signed off): 27
+passed; failed: ir, record; open: slack``, with levels, DRC (258 rules, 959
+s) and LVS passing, and wrote the top's figures to ``runs/signoff.csv``
+(power 210.0 mW with the partitions', die 44,352 um2). Its record item
+failed only on the pending row that asked for the record, which now goes.

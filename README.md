@@ -71,7 +71,8 @@ synthesis, scan replacement and stitching, the floorplan, power grid and
 placement of every level, every level through clock tree, routing, ECO,
 fill and GDS, whole sign-off runs of the slice and the router, both
 SIGNOFF PASS (runs 40 and 39), and a whole sign-off run of the top, which
-passes every check but setup (run 41). `make signoff` rebuilds every level to GDS
+passes every check but setup and the IR check (run 41), recorded in
+`runs/signoff.csv`. `make signoff` rebuilds every level to GDS
 and runs sign-off and the own checks, `make signoff VARIANT=short` does the
 same for the second revision from the base's netlist, and `make handoff`
 writes every level's views under `build/handoff/`. CI also runs coverage at
@@ -94,7 +95,6 @@ Open, each with its figure in `signoff/pending`:
 - Sign-off's IR check of the top reads 3.73% because it puts each
   partition's current on one node; the row's reason starts with `tool:`,
   and `make check-ir-spread` (1.53%) stands in for it.
-- The whole sign-off run of the top is not yet recorded with `--record`.
 - The second revision's partitions overflow at global route at 55%, so
   its routing, its top, its sign-off runs and the comparison of its final
   pins are not run. `make handoff` has been tried on the base's databases
