@@ -485,12 +485,12 @@ run. The records explain each run.
    * - 41
      - sru
      - 6e69d36 (top setup repair aims 25 ps high)
-     - every stage to GDS; ECO round dropped (7 violations); whole sign-off: every check but setup passes
+     - every stage to GDS; ECO round dropped (7 violations); whole sign-off, recorded: every check but setup and IR passes
      - -12.4 routed, -12.4 in sign-off
      - -136.6
-     - +2.3 (worst)
+     - +1.8 (sign-off)
      - 0
-     - 0 routing; DRC and LVS clean; IR 1.11%
+     - 0 routing; DRC and LVS clean; IR 3.73% in sign-off (one node a partition), 1.53% spread
      - 80.3%, 20,789 cells
      - Top on the signed-off partitions
    * - 42
