@@ -10,12 +10,21 @@ KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: cts route eco final
 
+# A later revision clocks these levels' registers in the base's groups,
+# since it keeps the base's chains, which are ordered leaf by leaf
+CLOCK_GROUPS_LEVELS ?= sru_router
+
 # $(1) level; inputs and outputs in $(BUILD)/LEVEL/VARIANT
 define backend_rules
+ifneq ($(VARIANT),base)
+CLOCK_GROUPS_$(1) := $$(if $$(filter $(1),$(CLOCK_GROUPS_LEVELS)),$(BASE_BUILD)/$(1)/base/clock_groups.txt flow/backend/clock_groups.tcl)
+endif
 BACKEND_$(1) := $$(SDC_$(1)) $$(SETTINGS_$(1)) $(BACKEND_LIB) $(FLOW_LIB)
 
-$$(OUT_$(1))/4_cts.md5: $$(OUT_$(1))/3_place_detail.odb flow/backend/cts.tcl flow/scan/restitch.tcl $$(BACKEND_$(1)) FORCE
+$$(OUT_$(1))/4_cts.md5: $$(OUT_$(1))/3_place_detail.odb flow/backend/cts.tcl flow/scan/restitch.tcl $$(BACKEND_$(1)) $$(CLOCK_GROUPS_$(1)) FORCE
 	$$(write_stamp)
+
+$$(OUT_$(1))/4_cts.odb: export CLOCK_GROUPS = $$(firstword $$(CLOCK_GROUPS_$(1)))
 
 $$(OUT_$(1))/4_cts.odb: $$(OUT_$(1))/4_cts.md5
 	@rm -f $$@
@@ -87,3 +96,8 @@ ROUTE_GLOBAL_sru := flow/sru/crossings.tcl flow/sru/clock.tcl flow/sru/clock_rou
 # drawn once
 STREAM_sru := flow/lib/stream_gds.py
 $(eval $(call backend_rules,sru))
+
+# The base's clock groups, for a later revision's tree
+$(BASE_BUILD)/%/base/clock_groups.txt: $(BASE_BUILD)/%/base/4_cts.odb flow/scan/clock_groups.tcl
+	CLOCK_GROUPS_ODB=$< CLOCK_GROUPS=$@ $(OPENROAD) -no_init -no_splash -exit flow/scan/clock_groups.tcl
+	@test -s $@

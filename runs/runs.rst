@@ -680,3 +680,47 @@ run. The records explain each run.
      - 0
      - 
      - Top: margins and edges at the partitions' inputs
+   * - 59
+     - sru_router short
+     - (scratch)
+     - tree stage with the base's gate groups and leaves merged within 20 um; global route stopped
+     - -17.1
+     - -309.1
+     - -35.1
+     - 3
+     - 
+     - 
+     - Second revision: the router's clock gates split as the base's
+   * - 60
+     - sru_router short
+     - (scratch)
+     - groups halved at 50 um, leaves merged within 20 um; global route with repairs
+     - -142.0
+     - -678.3
+     - -1.9
+     - 1
+     - 
+     - 
+     - Second revision: the router's clock gates split as the base's
+   * - 61
+     - sru_router short
+     - (scratch)
+     - trials: leaves merged within 10 um, no merge, tree-stage hold margin 30 ps, global-route hold margin 2 and 0 ps (kept)
+     - -31.1
+     - -765.9
+     - +0.1
+     - 1
+     - 
+     - 
+     - Second revision: the router's clock gates split as the base's
+   * - 62
+     - sru_router short
+     - this record's commit
+     - tree stage and global route on the committed flow, run 61's figures; detailed route
+     - -31.1
+     - -765.9
+     - +0.1
+     - 1
+     - 
+     - 
+     - Second revision: the router's clock gates split as the base's

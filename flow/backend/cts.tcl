@@ -12,9 +12,19 @@ set_wire_estimates
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Split wide clock gates into gates over nearby registers, so that no gate
-# sits far up the tree
+# sits far up the tree. A later revision that keeps the base's chains
+# clocks its registers in the base's groups (CLOCK_GROUPS).
+set base_groups {}
+if {[info exists ::env(CLOCK_GROUPS)] && $::env(CLOCK_GROUPS) ne ""} {
+  source flow/backend/clock_groups.tcl
+  set base_groups [clock_groups::read_file $::env(CLOCK_GROUPS)]
+}
 if {[info exists clock_gate_split_sinks]} {
-  split_clock_gates $clock_gate_split_sinks
+  if {[dict size $base_groups]} {
+    clock_groups::split_gates $base_groups $clock_gate_split_sinks
+  } else {
+    split_clock_gates $clock_gate_split_sinks
+  }
   detailed_placement
   check_placement -verbose
 }
@@ -27,6 +37,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 step "tree built"
 if {[info exists clock_gate_split_sinks]} {
   raise_gate_root_buffers
+}
+if {[dict size $base_groups]} {
+  clock_groups::count_crossings $::env(SCAN_ORDER)
 }
 
 # Legalize the tree's buffers

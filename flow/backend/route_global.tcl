@@ -66,7 +66,9 @@ estimate_parasitics -global_routing
 set masters [cell_masters]
 global_route -start_incremental
 repair_setup $setup_margin $repair_tns_percent
-repair_hold $hold_margin $hold_buffer_percent
+# A variant may repair hold here to less margin (route_hold_margin), and
+# leave the rest to the ECO on the routed wires
+repair_hold [expr {[info exists route_hold_margin] ? $route_hold_margin : $hold_margin}] $hold_buffer_percent
 legalize_new_cells $masters
 global_route -end_incremental -allow_congestion
 step "timing repaired"

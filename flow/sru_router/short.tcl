@@ -35,3 +35,10 @@ set min_clock_layer M4
 # apart it overflowed 40 times, 2 of them horizontal. Every rail still
 # meets a strap of its net every 5.4 um.
 set m5_strap_spacing 2.58
+
+# Hold is repaired on the global routes only where it misses, and the ECO
+# repairs the rest on the routed wires. With the stage's 10 ps margin, 330
+# endpoints took hold buffers among the packed cells, the incremental route
+# ended congested and the last slew repair did not end (run 60's trials);
+# with none, 34 buffers went in and the stage ended with hold met (run 61).
+set route_hold_margin 0
