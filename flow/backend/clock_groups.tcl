@@ -1,26 +1,10 @@
-# Clock gates split as the base splits them, for a later revision that
-# keeps the base's scan chains (flow/scan/clock_groups.tcl writes the file).
-#
-# The base splits its wide clock gates by place and then orders each chain
-# leaf by leaf, so that most shift paths start and end under one gate. A
-# later revision that split its gates by its own places clocked neighbours
-# in the base's chains from other gates: the short router's tree stage had
-# 2,977 shift paths between two gates against 1,704 in the base (run 56),
-# and each such path needs hold margin for the skew between two subtrees.
-# Split as the base, with groups that the new placement spread out halved,
-# it has 1,887 (run 60).
-#
-# Moving registers between leaves of one gate onto the base's leaves as
-# well (636 shift paths between two leaves of one gate, 53 in the base)
-# was tried and left out: the merged leaves reached up to 40 um, and hold
-# on the global routes read worse (TNS -664.7 and -2,102.6 ps with leaves
-# merged within 20 and 10 um of their buffer, -144.7 ps without; runs 60
-# and 61).
+# Clock gates split as the base's
 
 namespace eval clock_groups {
 
-  # A gate's group from the base is halved until its sinks span at most
-  # this width plus height (um); the base's own reach 71 um
+  # A base group that this placement spread out is halved until its sinks
+  # span at most this width plus height (um). The base's reach 71 um, and
+  # a short router leaf of 100 um read 140 ps of clock slew (run 59).
   variable max_span_um 50.0
 
   # register -> {gate leaf}
@@ -41,10 +25,9 @@ namespace eval clock_groups {
     return $groups
   }
 
-  # Split each clock gate over more than max_sinks registers into the
-  # base's gates: the registers that the base clocks from GATE_split_N go
-  # to a new GATE_split_N, placed at their centre. A sink that the base
-  # doesn't list goes to the group whose centre is nearest.
+  # Split each wide gate into the base's groups, so that the base's chains,
+  # ordered leaf by leaf under those gates, cross few subtrees here. A sink
+  # that the base doesn't list joins the group whose centre is nearest.
   proc split_gates {groups max_sinks} {
     variable max_span_um
     set block [ord::get_db_block]
@@ -90,9 +73,7 @@ namespace eval clock_groups {
       }
       incr split
 
-      # A group that the placement spread out is halved across its longer
-      # side until it fits: wide groups gave leaves of 100 um and 140 ps of
-      # clock slew on the global routes
+      # Halve the groups that this placement spread out
       set fitted {}
       dict for {gate list} $members {
         set parts [split_wide [lmap iterm $list {

@@ -1,13 +1,6 @@
-# Clock groups of a level's built tree, for a later revision that keeps
-# the base's scan chains: each register's clock gate (after the gates are
-# split by place) and leaf net. The base's chains are ordered leaf by leaf,
-# so a later revision that clocks the same registers together keeps its
-# shift paths inside one leaf.
-#
-# CLOCK_GROUPS_ODB names the database (the base's 4_cts.odb), CLOCK_GROUPS
-# the file to write: one line a register, "register gate leaf", with "-"
-# for a register that no gate clocks.
+# Clock groups of a built tree
 
+# Read the tree stage's database
 set block_db [read_db $::env(CLOCK_GROUPS_ODB)]
 set block [ord::get_db_block]
 
@@ -37,6 +30,7 @@ proc gate_above {net} {
   error "clock groups: no end above [$net getName]"
 }
 
+# Write one line a register: its clock gate, or "-", and its leaf net
 set output [open $::env(CLOCK_GROUPS) w]
 puts $output "# Clock groups of [$block getName] from $::env(CLOCK_GROUPS_ODB), written by flow/scan/clock_groups.tcl"
 puts $output "# register gate leaf"

@@ -7,14 +7,18 @@ level=$1
 out=$2
 build=${BUILD:-build}
 stage=${SCAN_SHIFT_STAGE:-3_place_detail}
-odb=$build/$level/base/$stage.odb
+variant=${VARIANT:-base}
+odb=$build/$level/$variant/$stage.odb
 
-# The tree stage restitches the chains, and writes their new order beside its database
-chains=$build/$level
-case $stage in
-  2_*|3_*) ;;
-  *) chains=$build/$level/base ;;
-esac
+# The base's tree stage restitches the chains, and writes their new order
+# beside its database; a later revision keeps the base's order and writes
+# its report beside its own databases from placement on
+chains=$build/$level/$variant
+if [[ $variant == base ]]; then
+  case $stage in
+    2_*|3_*) chains=$build/$level ;;
+  esac
+fi
 report=${REPORT:-$chains/scan_chains.txt}
 order=$chains/scan_order.txt
 kit=$FLOW_HOME/platforms/asap7/verilog/stdcell
