@@ -15,6 +15,7 @@ include flow/handoff/rules.mk
 include model/rules.mk
 include tb/rules.mk
 include tests/scan_shift/rules.mk
+include tests/four_state/rules.mk
 
 .PHONY: help test test-function test-mutants test-flow test-early test-checks signoff
 
@@ -167,7 +168,7 @@ signoff: signoff-build
 	  result=$$?; tail -n 1 $(BUILD)/signoff/$$level.log | sed "s|^|$$level: |" | tee -a $(SIGNOFF_LOG); \
 	  test $$result -eq 0 || status=1; \
 	done; \
-	for check in check-flat-timing check-clock-skew check-utilization check-vt check-kept-pins check-four-state check-ir-spread check-ir-spread-bad; do \
+	for check in check-flat-timing check-clock-skew check-utilization check-vt check-kept-pins check-four-state check-four-state-gates check-ir-spread check-ir-spread-bad; do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "$$check: PASS" >> $(SIGNOFF_LOG); \
 	  else echo "$$check: FAIL" >> $(SIGNOFF_LOG); status=1; fi; \

@@ -9,7 +9,11 @@ module sru_four_state_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic apb_pclk = 1'b0;
-  logic apb_presetn = 1'b0;
+  // Leave apb_presetn unset until the initial block picks its level. A low
+  // initial value that is then raised at time 0 reaches the asynchronous
+  // reset of the gate-level synchronizer and resets the APB side even with
+  // +skip_apb_reset.
+  logic apb_presetn;
 
   logic quad_valid = 1'b0;
   logic quad_ready;
