@@ -113,9 +113,10 @@ second revision, built from the base's netlists of the slice of commit
 b16c6f6, the router of run 28 and the top (run record: Second revision,
 floorplan and placement trial). The base's utilization is that of the same
 netlists in the base's floorplans. Of the second revision's final
-databases only the slice's is built (run 50: 114.648 x 43.2 um, SIGNOFF
-PASS in its whole sign-off run); the router and the block are not, so the
-strip's width and the block's ``short`` outline are placement figures.
+databases the slice's (run 50: 114.648 x 43.2 um, SIGNOFF PASS in its whole
+sign-off run) and the router's (run 62: 187.92 x 45.36 um, SIGNOFF FAIL on
+setup and slew) are built, and the block's is not, so the strip's width and
+the block's ``short`` outline are placement figures.
 
 Pins
 ----
@@ -210,8 +211,9 @@ The design is not signed off. Every item below stands open in the sign-off
 records with this figure, and applies to the base revision. The slice
 (run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off runs;
 the top (run 45) passes every check of its whole run but the IR check, which
-is a fault of the analysis. In the second revision only the slice has a
-final database (run 50, SIGNOFF PASS with the base's logic kept).
+is a fault of the analysis. In the second revision the slice (run 50,
+SIGNOFF PASS) and the router (run 62, SIGNOFF FAIL) have final databases,
+both with the base's logic kept.
 
 ======================= =========================================================
 item                    figure
@@ -229,11 +231,12 @@ flat timing             hold -0.6 ps at FF in shift on five tile inputs of
                         edge at a partition pin reads optimistic at the top
                         (84.6 ps on one router input at a 226 ps edge)
 second revision         the slice, placed with the base's chains, gives SIGNOFF
-                        PASS (run 50); the router's global route is clean
-                        until hold repair, whose 530 cells congest it (runs
-                        53 and 56); the router, the top, their sign-off runs
-                        and the comparison of the final pins are not run; the
-                        top's placement keeps every kept pin (run 57)
+                        PASS (run 50); the router routes clean and misses
+                        setup by 21.0 ps at SS on 18 ``rb_data`` inputs, the
+                        slew limit at 16 scan-enable pins (421 ps) and the
+                        clock slew limit at 7 pins (69.4 ps at TT) (run 62);
+                        the top, its sign-off run and the comparison of the
+                        final pins are not run
 second revision bumps   the last VSS pad meets one M9 strap of its group
                         (see Power); the second revision's drop is not yet
                         analysed

@@ -429,8 +429,9 @@ The strip is 22.656 um wide, inside the base's east tenth of 46.2 um. Every
 channel keeps its base width (8.06 um beside the centre column, 3.60 um
 between the slices). The utilizations and
 outlines are those of the placement trial of the second revision, made from
-the base's netlists. The slice's final die of the second revision (run 50)
-is the one in the table; the router's and the block's are not yet built.
+the base's netlists. The slice's and the router's final dies of the second
+revision (runs 50 and 62) are the ones in the table; the block's is not yet
+built.
 The base reserved up to 14 um of narrowing for its kept pins, the plan's
 figure for slices of 154 um.
 

@@ -715,12 +715,12 @@ run. The records explain each run.
      - Second revision: the router's clock gates split as the base's
    * - 62
      - sru_router short
-     - this record's commit
-     - tree stage and global route on the committed flow, run 61's figures; detailed route
-     - -31.1
-     - -765.9
-     - +0.1
+     - 70cba91
+     - tree stage and global route on the committed flow, run 61's figures; routed, one ECO round kept, finish and GDS; whole sign-off, SIGNOFF FAIL (setup, clock slew, slew)
+     - -21.0
+     - -68.1
+     - +3.7
      - 1
-     - 
+     - 0
      - 
      - Second revision: the router's clock gates split as the base's

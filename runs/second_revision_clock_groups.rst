@@ -3,7 +3,8 @@ Second revision: the router's clock gates split as the base's
 
 Runs 59 to 62: the ``short`` router from run 56's placement (commit
 560c70b), tree stage and global route, ``make VARIANT=short
-FLOW_THREADS=4``. Trials that changed a setting were made in scratch
+FLOW_THREADS=4``, and in run 62 detailed route, ECO, finish and a whole
+sign-off run at 8 threads. Trials that changed a setting were made in scratch
 copies of the checkout, each with its own build folder, and only the
 settings kept here were committed.
 
@@ -108,3 +109,42 @@ enables (-31.5 ps), and its 27 slew misses are all scan-enable pins of
 Run 62 is the committed flow in the project's own build folder: its tree
 stage database is byte for byte run 61's, and its global route gives run
 61's figures again.
+
+Route, ECO and sign-off
+-----------------------
+
+Run 62 routed in nine passes (29,501 violations after the first, 0 after
+the last, 40 minutes). The ECO's first round repaired 4 hold misses and
+half of the slew misses with 119 cells and routed clean. Its second round
+left 15 violations after routing the whole block again on its guides, so
+it was dropped, and the first round stands.
+
+================== ================ ============ =============== ============
+stage              setup at SS (ps) hold at FF   slew misses     clock slew at
+                                    (ps)         (SS)            flops, SS (ps)
+================== ================ ============ =============== ============
+global route       -31.1            +0.1         27              82.6
+routed, extracted  -49.7            -6.8         48              73.2
+ECO round 1        -21.5            +3.6         24              74.2
+================== ================ ============ =============== ============
+
+The whole sign-off run (``signoff run signoff/sru_router-short.toml
+--record``) gives SIGNOFF FAIL on three checks, and passes the rest, with
+the base's logic kept (``frozen``, ``equiv``), LVS and DRC clean and an IR
+drop of 0.56%:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.021038 ns (at least 0), rb_data[177] to read_data[177]_reg/D; 18 of 15512 endpoints miss
+   fail output_setup/func/SS: -0.000819 ns (at least 0), u_queue.g_select_copy[13].u_select.value_reg/QN to regw_data[410]
+   fail slew/func/TT: 16 pins over; worst u_queue.g_entry[1].u_clock_gate.u_icg/SE 0.4209 ns (at most 0.32)
+   fail slew/func/TT: 69.365 ps (at most 60), wr_mask[4]_reg/CLK; 7 of 7474 pins over
+
+The setup misses are the ``rb_data`` inputs whose hold cells stand away
+from their registers. The slew misses are the scan enable's net to
+``u_queue.g_entry[1]``'s clock gates, which the ECO's slew repair left, and
+seven leaf clock pins of the ``wr_mask`` registers. The router of the
+second revision is therefore routed but not signed off. Its final views
+(``views``) were written, and the top of the second revision was started on
+the router's tree-stage views.
+

@@ -35,6 +35,24 @@ sru_router-base,setup_slack_ns,4e-05
 sru_router-base,synth_cells,22686
 sru_router-base,timed_endpoints,33028
 sru_router-base,wire_length_um,388755
+sru_router-short,bench_cycles,5760
+sru_router-short,bench_free_quad_latency,9
+sru_router-short,bench_quads_per_kcycle,1000
+sru_router-short,bench_window_end_ns,4252
+sru_router-short,bench_window_start_ns,480
+sru_router-short,cell_area_um2,5517.76
+sru_router-short,core_area_um2,7824.21
+sru_router-short,die_area_um2,8524.05
+sru_router-short,excepted_endpoints,4
+sru_router-short,exceptions,4
+sru_router-short,hold_slack_ns,0.003695
+sru_router-short,max_delays_ns,21.886
+sru_router-short,period_ns,0.943
+sru_router-short,power_mw,27.7526
+sru_router-short,setup_slack_ns,-0.021038
+sru_router-short,synth_cells,22686
+sru_router-short,timed_endpoints,33256
+sru_router-short,wire_length_um,405049
 sru_slice-base,bench_cycles,5760
 sru_slice-base,bench_free_quad_latency,9
 sru_slice-base,bench_quads_per_kcycle,1000

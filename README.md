@@ -16,6 +16,8 @@ register-file macros on a die of 462 x 96 um.
 
 ![Routed bank slice of the second revision (run 50), 114.648 x 43.2 um, placed with the base's chains](runs/pictures/sru_slice_short_routed.png)
 
+![Routed sample router of the second revision (run 62), 187.92 x 45.36 um, its clock gates split as the base's](runs/pictures/sru_router_short_routed.png)
+
 The design is not signed off, and release 1.0 is not made. Both hardened
 partitions give SIGNOFF PASS in whole sign-off runs: the bank slice (run
 40: setup +11.1 ps at SS, hold +7.1 ps, IR drop 0.70%, 0 DRC), with its
@@ -35,9 +37,11 @@ partition's flops now lie within 47 ps of the top's; three attempts at
 that last 0.6 ps in the top's ECO (runs 51, 54 and 55) each left a larger
 miss, and the ECO stays run 45's. In the second revision, the slice,
 placed with the base's chains, routes clean and gives SIGNOFF PASS with
-the base's logic kept (run 50); the router routes globally with no
-overflow until its hold repair congests it, so the router and the top of
-the revision are not routed. Every miss stands in `signoff/pending` (see
+the base's logic kept (run 50). The router, with its clock gates split
+into the base's groups so that the kept chains cross few subtrees, routes
+clean with the base's logic kept but fails sign-off on 21.0 ps of setup at
+18 inputs and on slew at 16 scan-enable pins and 7 clock pins (run 62). The
+top of the revision is not yet routed. Every miss stands in `signoff/pending` (see
 Status). The
 figures come from commits ef9be32 (router), 943c395 (slice) and f760233
 (top; run records: Router: room beside the port registers, repairs that
@@ -71,7 +75,7 @@ report as the reason.
 | outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | sign-off goal of run 45 |
 | static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%; top 1.53% in `make check-ir-spread`, which stands in for sign-off's 3.73% (each partition's current on one node: a tool fault, listed in `signoff/pending`) | sign-off runs of runs 40, 39 and 45 |
 | layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | sign-off runs of runs 40, 39 and 45 |
-| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; the slice, placed with the base's chains, routes clean and gives SIGNOFF PASS in its whole sign-off run (setup +10.5 ps, hold +8.0 ps, frozen logic kept); the router's global route ends clean (0 overflow) until hold repair, whose cells congest it, so the router and the top are not routed | `make check-kept-pins` at placement, c02964a; sign-off of run 50, 560c70b; runs 52, 53 and 56 |
+| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; the slice, placed with the base's chains, routes clean and gives SIGNOFF PASS in its whole sign-off run (setup +10.5 ps, hold +8.0 ps, frozen logic kept); the router routes clean with its logic kept and gives SIGNOFF FAIL (setup -21.0 ps at SS, hold +3.7 ps, 16 pins over the slew limit, clock slew 69.4 ps at TT, IR drop 0.56%); the top is not routed | `make check-kept-pins` at placement, c02964a; sign-off of run 50, 560c70b; sign-off of run 62, 70cba91 |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
 
@@ -87,7 +91,12 @@ SIGNOFF PASS (runs 40 and 39), and a whole sign-off run of the top, which
 passes every check but the IR check (run 45), and a whole sign-off run of
 the second revision's slice, SIGNOFF PASS with the base's logic kept (run
 50), all recorded in `runs/signoff.csv`. The cross-level clock skew passes (`make
-check-clock-skew`). `make signoff` rebuilds every level to GDS
+check-clock-skew`). The four-state check also runs on the final netlists of
+every level together (`make check-four-state-gates`): the base's finals of
+runs 39, 40 and 58 pass its 240 checks, and its broken inputs fail it. The
+scan shift simulation reads a later revision's own databases
+(`VARIANT=short`), and the short slice's final netlist passes through its 8
+chains. `make signoff` rebuilds every level to GDS
 and runs sign-off and the own checks, `make signoff VARIANT=short` does the
 same for the second revision from the base's netlist, and `make handoff`
 writes every level's views under `build/handoff/`. CI also runs coverage at
@@ -109,13 +118,17 @@ Open, each with its figure in `signoff/pending`:
   and `make check-ir-spread` (1.53%) stands in for it.
 - The second revision: its slice, placed with the base's chains stitched
   before placement, routes clean and gives SIGNOFF PASS (run 50, frozen
-  logic kept). Its router's global route ends with no overflow once its
-  VDD and VSS straps stand apart (run 53), but hold repair, at about 400
-  scan inputs of the mask copy, adds some 530 cells there, congests the
-  routes (114 overflows when routed again) and its last slew repair does
-  not end. So the router, the top, their sign-off runs and the comparison
-  of the final pins are not run. `make handoff` has been tried on the
-  base's databases and the short slice only. Release 1.0 is not made.
+  logic kept). Its router now routes clean with its clock gates split into
+  the base's groups (record: Second revision: the router's clock gates
+  split as the base's), and its whole sign-off run keeps the base's logic
+  but fails on setup (-21.0 ps at 18 `rb_data` inputs, whose hold cells
+  stand away from their registers), on the slew of the scan enable at 16
+  clock-gate pins (421 ps against 320) and on 7 clock pins (69.4 ps against
+  60 at TT). The top of the revision is placed and clocked on the router's
+  tree-stage views but not routed, so its sign-off run, the comparison of
+  the final pins and the strip's width from the final dies are not made.
+  `make handoff` has been tried on the base's databases and the short
+  slice only. Release 1.0 is not made.
 - No single `make signoff` from a clean checkout has been run through:
   the figures come from stage-by-stage runs whose stamps follow file
   content, and the partitions' ECO and global-route stamps were carried
