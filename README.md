@@ -95,8 +95,8 @@ check-clock-skew`). The four-state check also runs on the final netlists of
 every level together (`make check-four-state-gates`): the base's finals of
 runs 39, 40 and 58 pass its 240 checks, and its broken inputs fail it. The
 scan shift simulation reads a later revision's own databases
-(`VARIANT=short`), and the short slice's final netlist passes through its 8
-chains. `make signoff` rebuilds every level to GDS
+(`VARIANT=short`), and the short slice's and router's final netlists pass
+through their 8 and 20 chains. `make signoff` rebuilds every level to GDS
 and runs sign-off and the own checks, `make signoff VARIANT=short` does the
 same for the second revision from the base's netlist, and `make handoff`
 writes every level's views under `build/handoff/`. CI also runs coverage at
@@ -128,7 +128,7 @@ Open, each with its figure in `signoff/pending`:
   tree-stage views but not routed, so its sign-off run, the comparison of
   the final pins and the strip's width from the final dies are not made.
   `make handoff` has been tried on the base's databases and the short
-  slice only. Release 1.0 is not made.
+  slice and router only. Release 1.0 is not made.
 - No single `make signoff` from a clean checkout has been run through:
   the figures come from stage-by-stage runs whose stamps follow file
   content, and the partitions' ECO and global-route stamps were carried
