@@ -235,8 +235,9 @@ second revision         the slice, placed with the base's chains, gives SIGNOFF
                         setup by 21.0 ps at SS on 18 ``rb_data`` inputs, the
                         slew limit at 16 scan-enable pins (421 ps) and the
                         clock slew limit at 7 pins (69.4 ps at TT) (run 62);
-                        the top, its sign-off run and the comparison of the
-                        final pins are not run
+                        the top routes with 1,031 violations and has no
+                        final database (run 63), so its sign-off run and
+                        views are not made; its routed die keeps every pin
 second revision bumps   the last VSS pad meets one M9 strap of its group
                         (see Power); the second revision's drop is not yet
                         analysed

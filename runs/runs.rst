@@ -724,3 +724,14 @@ run. The records explain each run.
      - 0
      - 
      - Second revision: the router's clock gates split as the base's
+   * - 63
+     - sru short
+     - 824f332
+     - placed, tree and global route on the router's tree-stage views; routed with 1,031 violations; ECO stopped; kept pins pass on the routed die
+     - +2.3
+     - 0
+     - +0.9
+     - 0
+     - 1,031
+     - 
+     - Second revision: the router's clock gates split as the base's

@@ -148,3 +148,30 @@ second revision is therefore routed but not signed off. Its final views
 (``views``) were written, and the top of the second revision was started on
 the router's tree-stage views.
 
+Top
+---
+
+Run 63 placed the short top again on the slice's final views and the
+router's tree-stage views (``SRU_ROUTER_VIEWS=build/sru_router/short/views_cts``,
+written from run 62's tree stage), built its tree and global route at 7
+threads, and routed it at 10 threads. A clean ``make signoff VARIANT=short``
+takes the router's final views at every stage instead.
+
+================== ================ ============ ============ ============
+stage              setup at SS (ps) hold at FF   overflow or  run time
+                                    (ps)         violations
+================== ================ ============ ============ ============
+tree               +6.7             +10.0                     661 s
+global route       +25.3            +10.0        0            597 s
+routed, extracted  +2.3             +0.9         1,031        2,641 s
+================== ================ ============ ============ ============
+
+Detailed routing fell from 28,442 violations to 1,031 in six passes and
+the stage ended there (350 shorts, 397 end-of-line keep-outs). The
+ECO's first round stopped twice on DRT-1231 and was stopped after 47
+minutes at the session's end, so the top has no final database, sign-off
+run or hand-off views. ``make check-kept-pins VARIANT=short
+STAGE=5_route`` passes on the routed top: 1,104 north, 1,108 south and 124
+west pins unmoved and 83 east pins 22.656 um west in order, so the strip
+measured on the routed die is 22.656 um.
+
