@@ -7,7 +7,10 @@
 # The nets are held out of global routing and get guides of their own. Each
 # takes one M7 track clear of the supply straps and of the V6 arrays that
 # join them to the partitions' M6 pins, and changes layer only in the
-# channels on either side of the partition it crosses.
+# channels on either side of the partition it crosses. The track stands at
+# the pin named by crossing_track_end (inner: the partition's pin, outer: the
+# other end), so that a net whose two ends lie at different x jogs in the
+# channel at the other end.
 
 # Clearance in microns between a planned track and a supply strap's edge
 set strap_clearance 0.12
@@ -140,11 +143,13 @@ proc free_m7_tracks {} {
   return $tracks
 }
 
-# Give each net a free M7 track near its partition pin, in the pins' order
+# Give each net a free M7 track near the pin at crossing_track_end, in the
+# pins' order
 proc plan_tracks {nets} {
   set tracks [free_m7_tracks]
+  set end [crossing_end_index]
   set entries [lsort -integer -index 0 [lmap entry $nets {
-    lassign [lindex $entry 2] x0 y0 x1 y1
+    lassign [lindex $entry $end] x0 y0 x1 y1
     list [expr {($x0 + $x1) / 2}] $entry
   }]]
   set reach [expr {round(2.0 * [[ord::get_db_block] getDefUnits])}]
@@ -170,6 +175,16 @@ proc plan_tracks {nets} {
     set next [expr {$best + 1}]
   }
   return $planned
+}
+
+# Index in a crossing entry of the pin whose column the track follows
+proc crossing_end_index {} {
+  set end [expr {[info exists ::crossing_track_end] ? $::crossing_track_end : "inner"}]
+  switch -- $end {
+    inner { return 2 }
+    outer { return 1 }
+    default { error "crossings: crossing_track_end is $end, not inner or outer" }
+  }
 }
 
 # Guides on every layer from low to high in one box
@@ -229,9 +244,11 @@ proc guide_crossing_nets {nets} {
     set low [expr {min(0 + [lindex $ends 0], [lindex $ends 1])}]
     set high [expr {max(0 + [lindex $ends 0], [lindex $ends 1])}]
     odb::dbGuide_create $net $m7 $m7 [gcell_box $xs $ys $track_column $low $track_column $high $die] 0
-    lappend shifts [expr {abs($track - ([lindex $inner 0] + [lindex $inner 2]) / 2)}]
+    set near [lindex $entry [crossing_end_index]]
+    lappend shifts [expr {abs($track - ([lindex $near 0] + [lindex $near 2]) / 2)}]
   }
   set dbu [$block getDefUnits]
   set largest [expr {[llength $shifts] ? [tcl::mathfunc::max {*}$shifts] / double($dbu) : 0.0}]
-  step [format "%d nets across a partition guided on planned M7 tracks, each at most %.3f um from its pin" [llength $nets] $largest]
+  set end [lindex {{} outer inner} [crossing_end_index]]
+  step [format "%d nets across a partition guided on planned M7 tracks, each at most %.3f um from its %s pin" [llength $nets] $largest $end]
 }
