@@ -47,7 +47,7 @@ $$(OUT_$(1))/5_route.odb: $$(OUT_$(1))/5_route.md5
 	$$(call run_stage,$(1),flow/backend/route.tcl,$$(OUT_$(1)),5_route)
 	@test -s $$@
 
-$$(OUT_$(1))/5_eco.md5: $$(OUT_$(1))/5_route.odb flow/backend/eco.tcl flow/backend/extract.tcl flow/backend/swap_masters.tcl $$(BACKEND_$(1)) FORCE
+$$(OUT_$(1))/5_eco.md5: $$(OUT_$(1))/5_route.odb flow/backend/eco.tcl flow/backend/eco_edits.tcl flow/backend/extract.tcl flow/backend/swap_masters.tcl $$(BACKEND_$(1)) FORCE
 	$$(write_stamp)
 
 $$(OUT_$(1))/5_eco.odb: $$(OUT_$(1))/5_eco.md5

@@ -2,6 +2,7 @@
 
 source flow/backend/backend.tcl
 start_stage eco
+source flow/backend/eco_edits.tcl
 step "reading 5_route"
 read_db $out_dir/5_route.odb
 read_level_libraries
@@ -50,47 +51,6 @@ proc balance_partitions_final {} {
       set total [lindex [dict get [partition_arrivals] $name] 2]
       step [format "%s final delay %d: registers %+.1f ps from the top's" $name $index [expr {$total - $mean}]]
     }
-  }
-}
-
-# Give the far sinks of a leaf clock net whose slew at a flop exceeds the
-# limit (ps, slow corner) a buffer of their own. Leaf clock nets are routed
-# on the signal layers, and run 45's global route sent one gate's leaf,
-# whose two far flops lay 50 um from the rest, through M2 and M3 to 74 ps at
-# the typical corner, against sign-off's 60 ps.
-proc split_slow_clock_leaves {limit} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-  set slow {}
-  foreach pin [flop_clock_pins] {
-    if {[get_property $pin slew_max] > $limit} {
-      set iterm [[sta::sta_to_db_inst [get_cells -of_objects $pin]] findITerm CLK]
-      dict lappend slow [[$iterm getNet] getName] $iterm
-    }
-  }
-  set index 0
-  dict for {name sinks} $slow {
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
-    set count [llength $sinks]
-    set buffer [odb::dbInst_create $block $master "clkbuf_leaf_split_$index"]
-    $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "clknet_leaf_split_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [$block findNet $name]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    step "split $count flops over [format %.0f $limit] ps of clock slew off $name"
-    incr index
   }
 }
 
@@ -360,6 +320,19 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {$round == 1 && $level eq "sru"} {
     balance_partitions_final
     split_slow_clock_leaves 60.0
+  }
+
+  # Edits that a level or revision asks for by setting their limits
+  if {$round == 1} {
+    if {[info exists eco_trim_hold_margin]} {
+      trim_hold_cells $eco_trim_hold_margin $eco_trim_setup_margin
+    }
+    if {[info exists eco_load_slew_limit]} {
+      split_slow_loads $eco_load_slew_limit
+    }
+    if {[info exists eco_clock_leaf_limit]} {
+      split_slow_clock_leaves $eco_clock_leaf_limit
+    }
   }
   if {$round == 1 || $slew_left || $cap_left} {
     repair repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin

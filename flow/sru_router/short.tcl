@@ -42,3 +42,19 @@ set m5_strap_spacing 2.58
 # ended congested and the last slew repair did not end (run 60's trials);
 # with none, 34 buffers went in and the stage ended with hold met (run 61).
 set route_hold_margin 0
+
+# The ECO's first round takes a delay cell off each path that misses setup
+# or meets it by less than eco_trim_setup_margin, where hold keeps
+# eco_trim_hold_margin (ps) without it, splits the far sinks off each
+# signal net slower than the load limit and each leaf clock net slower than
+# the clock limit (ps, slow corner) at a flop. Run 62's routed router
+# missed setup by 21.0 ps on 18 rb_data inputs with two HB4xp67 each and
+# 64 to 68 ps of hold slack (the flow read 4 of them as misses, sign-off
+# all 18), its scan enable reached u_queue.g_entry[1]'s
+# split clock gates at up to 427 ps (the next slowest net's pins read 362),
+# and 7 flops on one leaf, 37 um from its buffer, read 74 ps of clock slew
+# (69.4 ps at the typical corner, against 60).
+set eco_trim_hold_margin 15
+set eco_trim_setup_margin 10
+set eco_load_slew_limit 330
+set eco_clock_leaf_limit 62
