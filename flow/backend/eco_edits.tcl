@@ -1,12 +1,36 @@
 # ECO edits on the routed database that repair_design and repair_timing
 # do not make, for eco.tcl
 
+# Place for a buffer that takes sinks off a net: their centroid, moved by
+# the share pull of the way towards the net's driver
+proc split_location {net sinks pull} {
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found sink_x sink_y
+    set x [expr {$x + $sink_x}]
+    set y [expr {$y + $sink_y}]
+  }
+  set x [expr {$x / [llength $sinks]}]
+  set y [expr {$y / [llength $sinks]}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+      set x [expr {$x + $pull * ($driver_x - $x)}]
+      set y [expr {$y + $pull * ($driver_y - $y)}]
+      break
+    }
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
 # Give the far sinks of a leaf clock net whose slew at a flop exceeds the
 # limit (ps, slow corner) a buffer of their own. Leaf clock nets are routed
 # on the signal layers, and run 45's global route sent one gate's leaf,
 # whose two far flops lay 50 um from the rest, through M2 and M3 to 74 ps at
-# the typical corner, against sign-off's 60 ps.
-proc split_slow_clock_leaves {limit} {
+# the typical corner, against sign-off's 60 ps. The buffer stands the share
+# pull of the way from the sinks' centroid to the leaf's buffer.
+proc split_slow_clock_leaves {limit {pull 0.0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set slow {}
@@ -18,16 +42,9 @@ proc split_slow_clock_leaves {limit} {
   }
   set index 0
   dict for {name sinks} $slow {
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
     set count [llength $sinks]
     set buffer [odb::dbInst_create $block $master "clkbuf_leaf_split_$index"]
-    $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    $buffer setLocation {*}[split_location [$block findNet $name] $sinks $pull]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "clknet_leaf_split_$index"]
     $net setSigType CLOCK
@@ -43,15 +60,15 @@ proc split_slow_clock_leaves {limit} {
 }
 
 # Give the sinks of a signal net whose input slew exceeds the limit (ps,
-# slow corner), where there are two or more, a buffer of their own at their
-# centroid, so that the net's
+# slow corner), where there are two or more, a buffer of their own near
+# their centroid (see split_location), so that the net's
 # driver keeps only its near sinks and one pin at the new buffer, which the
 # round's slew repair can then mend as a plain long wire. In the second
 # revision's router (run 62) the clock gates split from
 # u_queue.g_entry[1]'s share one scan-enable net over 100 um, whose far
 # enable pins read 427 ps at the slow corner, and neither the global-route
 # stage's nor the ECO's repair_design took them under the limit.
-proc split_slow_loads {limit} {
+proc split_slow_loads {limit {pull 0.0}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set clock_pins [flop_clock_pins]
@@ -70,15 +87,8 @@ proc split_slow_loads {limit} {
   dict for {name sinks} $slow {
     set count [llength $sinks]
     if {$count < 2} continue
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lassign [$iterm getAvgXY] found sink_x sink_y
-      set x [expr {$x + $sink_x}]
-      set y [expr {$y + $sink_y}]
-    }
     set buffer [odb::dbInst_create $block $master "load_split_buffer_$index"]
-    $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    $buffer setLocation {*}[split_location [$block findNet $name] $sinks $pull]
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "load_split_net_$index"]
     [$buffer findITerm A] connect [$block findNet $name]

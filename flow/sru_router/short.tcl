@@ -58,3 +58,17 @@ set eco_trim_hold_margin 15
 set eco_trim_setup_margin 10
 set eco_load_slew_limit 330
 set eco_clock_leaf_limit 62
+
+# Run 65's first round put the leaf's new buffer at its flops' centroid, in
+# the south-west corner among the port buffers and port registers, and its
+# routing left 78 violations there and beside one enable buffer, so the round
+# was dropped. The leaf's buffer now stands halfway to the leaf's driver, and
+# each enable buffer a quarter of the way to its net's driver.
+set eco_clock_leaf_pull 0.5
+set eco_load_pull 0.25
+
+# The rb_data inputs' second HB4 came from run 62's first ECO round, whose
+# hold repair met setup on the wires before that round's routing; once
+# routed, those paths lost up to 21 ps. The ECO's hold cells now keep this
+# much setup slack (ps) on the paths they join.
+set eco_hold_setup_margin 20
