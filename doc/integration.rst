@@ -114,9 +114,10 @@ b16c6f6, the router of run 28 and the top (run record: Second revision,
 floorplan and placement trial). The base's utilization is that of the same
 netlists in the base's floorplans. Of the second revision's final
 databases the slice's (run 50: 114.648 x 43.2 um, SIGNOFF PASS in its whole
-sign-off run) and the router's (run 62: 187.92 x 45.36 um, SIGNOFF FAIL on
-setup and slew) are built, and the block's is not, so the strip's width and
-the block's ``short`` outline are placement figures.
+sign-off run), the router's (run 62: 187.92 x 45.36 um, SIGNOFF FAIL on
+setup and slew) and the block's (run 64: 439.344 x 96.0 um) are built. The
+strip's width measured from the two final dies of the block is 22.656 um
+(``make check-kept-pins VARIANT=short``, run 64).
 
 Pins
 ----
@@ -212,8 +213,9 @@ records with this figure, and applies to the base revision. The slice
 (run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off runs;
 the top (run 45) passes every check of its whole run but the IR check, which
 is a fault of the analysis. In the second revision the slice (run 50,
-SIGNOFF PASS) and the router (run 62, SIGNOFF FAIL) have final databases,
-both with the base's logic kept.
+SIGNOFF PASS), the router (run 62, SIGNOFF FAIL) and the top (run 64,
+SIGNOFF FAIL on the IR check and the router's level) have final databases,
+all with the base's logic kept.
 
 ======================= =========================================================
 item                    figure
@@ -235,10 +237,14 @@ second revision         the slice, placed with the base's chains, gives SIGNOFF
                         setup by 21.0 ps at SS on 18 ``rb_data`` inputs, the
                         slew limit at 16 scan-enable pins (421 ps) and the
                         clock slew limit at 7 pins (69.4 ps at TT) (run 62);
-                        the top routes with 1,031 violations and has no
-                        final database (run 63), so its sign-off run and
-                        views are not made; its routed die keeps every pin
+                        the top routes clean on run 62's router views and
+                        fails its whole sign-off run on the IR check, read
+                        as in the base, and on the router's level alone
+                        (run 64: setup +11.0 ps, hold +0.4 ps); its final
+                        die keeps every kept pin
 second revision bumps   the last VSS pad meets one M9 strap of its group
-                        (see Power); the second revision's drop is not yet
-                        analysed
+                        (see Power); sign-off reads 2.44% on VDD and 2.83%
+                        on VSS with each partition's current on one node,
+                        and ``make check-ir-spread VARIANT=short`` reads
+                        1.28% (run 64)
 ======================= =========================================================

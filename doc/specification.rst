@@ -429,9 +429,10 @@ The strip is 22.656 um wide, inside the base's east tenth of 46.2 um. Every
 channel keeps its base width (8.06 um beside the centre column, 3.60 um
 between the slices). The utilizations and
 outlines are those of the placement trial of the second revision, made from
-the base's netlists. The slice's and the router's final dies of the second
-revision (runs 50 and 62) are the ones in the table; the block's is not yet
-built.
+the base's netlists. The slice's, the router's and the block's final dies of
+the second revision (runs 50, 62 and 64) are the ones in the table, and the
+strip measured between the two revisions' final dies of the block is
+22.656 um (run 64).
 The base reserved up to 14 um of narrowing for its kept pins, the plan's
 figure for slices of 154 um.
 
@@ -439,8 +440,11 @@ North, south and west pins keep their layers and coordinates exactly. East
 pins move 22.656 um west with the east edge and keep their order and pitch.
 An east slice is mirrored, so its tile pins keep their distance from its
 east edge, which stands 22.656 um west of the base's. Its tile pins
-therefore lie 22.656 um west of the block's tile pins, and the top's wires in
-the south channel take up the difference.
+therefore lie 22.656 um west of the block's tile pins. A south slice's
+wires take up the difference in the south channel, and a north slice's,
+which cross their south neighbour on M7, rise at their port buffers and
+take it up in the middle channel beside their own pins, so that each
+channel carries one bus's jog.
 ``make check-kept-pins`` holds the second revision's pins to the base's, and
 sign-off holds its final netlist to the base's final netlist.
 

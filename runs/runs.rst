@@ -735,3 +735,25 @@ run. The records explain each run.
      - 1,031
      - 
      - Second revision: the router's clock gates split as the base's
+   * - 64
+     - sru short
+     - 9bb1d54
+     - placed, tree, global route and route on the router's final views, north slices' tile wires jogging in the middle channel; ECO (Vt round, one routed round), finish and GDS; whole sign-off, SIGNOFF FAIL (IR, as in the base, and the router's run)
+     - +11.0
+     - 0
+     - +0.4
+     - 0
+     - 0
+     - 
+     - Second revision: tile wires jog beside their own pins, router ECO edits
+   * - 65
+     - sru_router short
+     - 16dbee4
+     - ECO again from run 62's routed database with the ECO edits at the sinks' centroids; its round left 78 violations and was dropped
+     - 
+     - 
+     - 
+     - 
+     - 78
+     - 
+     - Second revision: tile wires jog beside their own pins, router ECO edits

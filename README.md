@@ -18,6 +18,8 @@ register-file macros on a die of 462 x 96 um.
 
 ![Routed sample router of the second revision (run 62), 187.92 x 45.36 um, its clock gates split as the base's](runs/pictures/sru_router_short_routed.png)
 
+![Routed top of the second revision (run 64), 439.344 x 96 um, the north-east slice's tile wires jogging in the middle channel beside its pins](runs/pictures/sru_short_routed.png)
+
 The design is not signed off, and release 1.0 is not made. Both hardened
 partitions give SIGNOFF PASS in whole sign-off runs: the bank slice (run
 40: setup +11.1 ps at SS, hold +7.1 ps, IR drop 0.70%, 0 DRC), with its
@@ -41,8 +43,12 @@ the base's logic kept (run 50). The router, with its clock gates split
 into the base's groups so that the kept chains cross few subtrees, routes
 clean with the base's logic kept but fails sign-off on 21.0 ps of setup at
 18 inputs and on slew at 16 scan-enable pins and 7 clock pins (run 62). The
-top of the revision routes with 1,031 violations left and has no final
-database (run 63). Every miss stands in `signoff/pending` (see
+top of the revision, whose north slices' tile wires now jog in the middle
+channel beside their own pins, routes clean and passes every check of its
+whole sign-off run but the IR check, which reads each partition's current
+on one node as in the base (2.83%; the spread check reads 1.28%), and the
+router's level (run 64: setup +11.0 ps at SS, hold +0.4 ps, every kept pin
+unmoved on the final die, strip 22.656 um). Every miss stands in `signoff/pending` (see
 Status). The
 figures come from commits ef9be32 (router), 943c395 (slice) and f760233
 (top; run records: Router: room beside the port registers, repairs that
@@ -76,7 +82,7 @@ report as the reason.
 | outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | sign-off goal of run 45 |
 | static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%; top 1.53% in `make check-ir-spread`, which stands in for sign-off's 3.73% (each partition's current on one node: a tool fault, listed in `signoff/pending`) | sign-off runs of runs 40, 39 and 45 |
 | layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | sign-off runs of runs 40, 39 and 45 |
-| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; the slice, placed with the base's chains, routes clean and gives SIGNOFF PASS in its whole sign-off run (setup +10.5 ps, hold +8.0 ps, frozen logic kept); the router routes clean with its logic kept and gives SIGNOFF FAIL (setup -21.0 ps at SS, hold +3.7 ps, 16 pins over the slew limit, clock slew 69.4 ps at TT, IR drop 0.56%); the top routes with 1,031 violations and keeps every kept pin on its routed die |  `make check-kept-pins` at placement, c02964a; sign-off of run 50, 560c70b; sign-off of run 62, 70cba91; run 63, 824f332 |
+| second revision | kept pins unmoved | placed at 55% in every level, 22.656 um strip, no kept pin moved at placement; the slice, placed with the base's chains, routes clean and gives SIGNOFF PASS in its whole sign-off run (setup +10.5 ps, hold +8.0 ps, frozen logic kept); the router routes clean with its logic kept and gives SIGNOFF FAIL (setup -21.0 ps at SS, hold +3.7 ps, 16 pins over the slew limit, clock slew 69.4 ps at TT, IR drop 0.56%); the top routes clean and gives SIGNOFF FAIL on the IR check alone of its own checks (setup +11.0 ps, hold +0.4 ps, DRC and LVS clean, frozen logic kept; IR 2.83% in sign-off, 1.28% in `make check-ir-spread VARIANT=short`) and on the router's level; no kept pin moves on the final dies (strip 22.656 um) |  `make check-kept-pins` at placement, c02964a; sign-off of run 50, 560c70b; sign-off of run 62, 70cba91; sign-off of run 64 and `make check-kept-pins VARIANT=short` on its final die, 9bb1d54 |
 
 The run numbers refer to `runs/runs.rst`, which links each run's record.
 
@@ -125,12 +131,16 @@ Open, each with its figure in `signoff/pending`:
   but fails on setup (-21.0 ps at 18 `rb_data` inputs, whose hold cells
   stand away from their registers), on the slew of the scan enable at 16
   clock-gate pins (421 ps against 320) and on 7 clock pins (69.4 ps against
-  60 at TT). The top of the revision, placed and routed on the router's
-  tree-stage views, ends detailed routing with 1,031 violations, and its
-  ECO was stopped (run 63), so it has no final database, sign-off run or
-  hand-off views. Every kept pin of its routed die stands where the base's
-  does (`make check-kept-pins VARIANT=short STAGE=5_route`), and the strip
-  measured there is 22.656 um.
+  60 at TT). The top of the revision (run 64, on the router's final views of run
+  62, its north slices' tile wires jogging in the middle channel; record:
+  Second revision: tile wires jog beside their own pins, router ECO edits)
+  routes clean, and its whole sign-off run fails on the IR check, read as
+  in the base (2.44% on VDD, 2.83% on VSS at the partitions' centres;
+  `make check-ir-spread VARIANT=short` reads 1.28%), and on the router's
+  level; every other check passes. Every kept pin of its final die stands
+  where the base's does (`make check-kept-pins VARIANT=short`), the strip
+  measured from the two final dies is 22.656 um, and its final netlist
+  passes the scan shift simulation through its 9 chains.
   `make handoff` has been tried on the base's databases and the short
   slice and router only. Release 1.0 is not made.
 - No single `make signoff` from a clean checkout has been run through:
