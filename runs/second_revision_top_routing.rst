@@ -73,7 +73,11 @@ north, 1,108 south and 124 west pins keep x, y and layer, and the 83 east
 pins move by -22.656 um in x in the same order, so the strip measured from
 the two final dies is 22.656 um. ``make check-scan-shift LEVEL=sru
 VARIANT=short`` shifts 800 cycles through the top's 9 chains and passes in
-52 s.
+52 s. ``make check-four-state-gates VARIANT=short`` resets the second
+revision's final netlists together (slice of run 50, router of run 62, top
+of run 64) and passes its 240 checks in 50 s. ``make check-ir-spread
+VARIANT=short``, with each partition's current spread over its pin straps,
+reads 1.279% at worst (VSS, in ``u_slice0``) against 2.0%.
 
 .. image:: pictures/sru_short_routed.png
 

@@ -100,10 +100,11 @@ the second revision's slice, SIGNOFF PASS with the base's logic kept (run
 50), all recorded in `runs/signoff.csv`. The cross-level clock skew passes (`make
 check-clock-skew`). The four-state check also runs on the final netlists of
 every level together (`make check-four-state-gates`): the base's finals of
-runs 39, 40 and 58 pass its 240 checks, and its broken inputs fail it. The
-scan shift simulation reads a later revision's own databases
-(`VARIANT=short`), and the short slice's and router's final netlists pass
-through their 8 and 20 chains. `make signoff` rebuilds every level to GDS
+runs 39, 40 and 58 pass its 240 checks, and so do the second revision's
+finals of runs 50, 62 and 64 (`VARIANT=short`, 50 s); its broken inputs fail
+it. The scan shift simulation reads a later revision's own databases
+(`VARIANT=short`), and the short slice's, router's and top's final netlists
+pass through their 8, 20 and 9 chains. `make signoff` rebuilds every level to GDS
 and runs sign-off and the own checks, `make signoff VARIANT=short` does the
 same for the second revision from the base's netlist, and `make handoff`
 writes every level's views under `build/handoff/`. CI also runs coverage at
