@@ -757,3 +757,14 @@ run. The records explain each run.
      - 78
      - 
      - Second revision: tile wires jog beside their own pins, router ECO edits
+   * - 66
+     - sru_router short
+     - b397020
+     - ECO again from run 62's routed database with the leaf and enable buffers pulled towards their drivers and hold cells keeping 20 ps of setup; its round left 2 violations and was dropped; the router stays at run 62
+     - 
+     - 
+     - 
+     - 
+     - 2
+     - 
+     - Second revision: tile wires jog beside their own pins, router ECO edits

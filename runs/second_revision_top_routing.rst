@@ -124,5 +124,21 @@ routed again on its guides it left 79, so the round was dropped (4,798 s).
 Commit b397020 puts the leaf's buffer halfway to the leaf's driver and each
 enable buffer a quarter of the way to its net's driver, and has the ECO's
 hold repair keep 20 ps of setup slack on the paths that it buffers
-(``repair_timing -hold -setup_margin``). Run 66 is the ECO stage again on
-that commit.
+(``repair_timing -hold -setup_margin``). Run 66 ran the ECO stage again on
+that commit from the same routed database. The same 3 delay cells came off,
+the same nets were split, with the leaf's buffer at (17.8, 15.8) um, and
+hold repair added 64 cells, unable to meet every check within its margin
+while keeping 20 ps of setup (RSZ-0064). Its routing left 2 violations
+against none before (38 minutes); routed again on its guides it still left
+2 (a short on M5 at (9.2, 6.7) um and a spacing miss to VSS on M3 at
+(12.2, 5.4) um, both among the south-west port cells), so this round was
+dropped as well (6,325 s).
+
+With three ECOs that missed (run 62's, whose kept round leaves the sign-off
+misses above, and runs 65 and 66, whose rounds were dropped), the router of
+the second revision stays at run 62, and its settings ask for none of the
+edits, so that ``make signoff VARIANT=short`` rebuilds run 62's router. The
+edits stay in the flow for a level that sets their limits. The miss stays
+in ``signoff/pending`` with run 62's figures; the south-west corner, where
+the port buffers, port registers and hold cells of the ``rb_data`` and
+``wr_data`` ports meet, is where each routed round broke.

@@ -42,33 +42,3 @@ set m5_strap_spacing 2.58
 # ended congested and the last slew repair did not end (run 60's trials);
 # with none, 34 buffers went in and the stage ended with hold met (run 61).
 set route_hold_margin 0
-
-# The ECO's first round takes a delay cell off each path that misses setup
-# or meets it by less than eco_trim_setup_margin, where hold keeps
-# eco_trim_hold_margin (ps) without it, splits the far sinks off each
-# signal net slower than the load limit and each leaf clock net slower than
-# the clock limit (ps, slow corner) at a flop. Run 62's routed router
-# missed setup by 21.0 ps on 18 rb_data inputs with two HB4xp67 each and
-# 64 to 68 ps of hold slack (the flow read 4 of them as misses, sign-off
-# all 18), its scan enable reached u_queue.g_entry[1]'s
-# split clock gates at up to 427 ps (the next slowest net's pins read 362),
-# and 7 flops on one leaf, 37 um from its buffer, read 74 ps of clock slew
-# (69.4 ps at the typical corner, against 60).
-set eco_trim_hold_margin 15
-set eco_trim_setup_margin 10
-set eco_load_slew_limit 330
-set eco_clock_leaf_limit 62
-
-# Run 65's first round put the leaf's new buffer at its flops' centroid, in
-# the south-west corner among the port buffers and port registers, and its
-# routing left 78 violations there and beside one enable buffer, so the round
-# was dropped. The leaf's buffer now stands halfway to the leaf's driver, and
-# each enable buffer a quarter of the way to its net's driver.
-set eco_clock_leaf_pull 0.5
-set eco_load_pull 0.25
-
-# The rb_data inputs' second HB4 came from run 62's first ECO round, whose
-# hold repair met setup on the wires before that round's routing; once
-# routed, those paths lost up to 21 ps. The ECO's hold cells now keep this
-# much setup slack (ps) on the paths they join.
-set eco_hold_setup_margin 20

@@ -132,7 +132,11 @@ Open, each with its figure in `signoff/pending`:
   but fails on setup (-21.0 ps at 18 `rb_data` inputs, whose hold cells
   stand away from their registers), on the slew of the scan enable at 16
   clock-gate pins (421 ps against 320) and on 7 clock pins (69.4 ps against
-  60 at TT). The top of the revision (run 64, on the router's final views of run
+  60 at TT). Two further ECOs from its routed database (runs 65 and 66),
+  which took a delay cell off each setup-missing `rb_data` path with hold
+  to spare and gave the slow enable pins and clock pins buffers of their
+  own (`flow/backend/eco_edits.tcl`), left routing violations among the
+  south-west port cells and were dropped, so it stays at run 62. The top of the revision (run 64, on the router's final views of run
   62, its north slices' tile wires jogging in the middle channel; record:
   Second revision: tile wires jog beside their own pins, router ECO edits)
   routes clean, and its whole sign-off run fails on the IR check, read as
