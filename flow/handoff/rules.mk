@@ -10,10 +10,13 @@ HANDOFF_MODES := func shift
 
 # Every view of every level in each revision, from the final databases in
 # HANDOFF_FROM: make handoff [HANDOFF_VARIANTS="base short"] [HANDOFF_FROM=build] [HANDOFF=build/handoff]
+# The views that the top is placed on are exported with this make's own
+# variant, so each revision's make is started without them: inherited, they
+# made the short top's floorplan read the base's views and start again.
 handoff:
 	@for variant in $(HANDOFF_VARIANTS); do \
 	  echo "== handoff: $$variant"; \
-	  $(MAKE) --no-print-directory handoff-variant VARIANT=$$variant || exit 1; \
+	  env -u SRU_SLICE_VIEWS -u SRU_ROUTER_VIEWS $(MAKE) --no-print-directory handoff-variant VARIANT=$$variant || exit 1; \
 	done
 	@echo "handoff: views of $(HANDOFF_VARIANTS) written to $(HANDOFF)"
 
