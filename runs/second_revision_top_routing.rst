@@ -77,7 +77,10 @@ VARIANT=short`` shifts 800 cycles through the top's 9 chains and passes in
 revision's final netlists together (slice of run 50, router of run 62, top
 of run 64) and passes its 240 checks in 50 s. ``make check-ir-spread
 VARIANT=short``, with each partition's current spread over its pin straps,
-reads 1.279% at worst (VSS, in ``u_slice0``) against 2.0%.
+reads 1.279% at worst (VSS, in ``u_slice0``) against 2.0%. ``make
+handoff-variant VARIANT=short`` writes the short top's 12 hand-off views
+(GDS, LEF, netlist, pin file, Liberty and SPEF at three corners, SDC of both
+modes) in about 3 minutes.
 
 .. image:: pictures/sru_short_routed.png
 

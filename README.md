@@ -146,8 +146,8 @@ Open, each with its figure in `signoff/pending`:
   where the base's does (`make check-kept-pins VARIANT=short`), the strip
   measured from the two final dies is 22.656 um, and its final netlist
   passes the scan shift simulation through its 9 chains.
-  `make handoff` has been tried on the base's databases and the short
-  slice and router only. Release 1.0 is not made.
+  `make handoff` has been run on the base's databases and on the second
+  revision's (the short top's 12 views from run 64). Release 1.0 is not made.
 - No single `make signoff` from a clean checkout has been run through:
   the figures come from stage-by-stage runs whose stamps follow file
   content, and the partitions' ECO and global-route stamps were carried
