@@ -30,5 +30,36 @@ The top fails the release bars on its IR check alone, the item that stays
 open on its ``tool:`` row (3.7261% on VDD and 2.9914% on VSS, with each
 partition's current on one node at its centre; ``make check-ir-spread``
 reads 1.53%). Every other check of the top passes, with setup +6.3 ps and
-hold +2.2 ps. Release 1.0 is therefore not made, and the second revision
-has no level ready for the bars.
+hold +2.2 ps. Release 1.0 is therefore not made.
+
+Second revision
+---------------
+
+The release bars were applied in the same way to the second revision's
+final databases of runs 50 (slice), 62 (router) and 64 (top), each from a
+checkout of commit e617dbf with its own ``--out`` folder, three runs side
+by side at 4 cores each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - last line
+     - run time
+   * - sru_slice
+     - ``SIGNOFF PASS sru_slice-short: 29 passed``
+     - about 24 min, 4 cores
+   * - sru_router
+     - ``SIGNOFF FAIL sru_router-short (not signed off): 25 passed; failed: slack, clocks, electrical``
+     - about 33 min, 4 cores
+   * - sru
+     - ``SIGNOFF FAIL sru-short (not signed off): 29 passed; failed: ir, levels``
+     - about 38 min, 4 cores
+
+The slice passes with the figures of its whole sign-off run (setup +10.5
+ps, hold +8.0 ps). The router fails on run 62's misses: setup -21.0 ps at
+18 ``rb_data`` inputs and -0.8 ps at ``regw_data[410]``, the scan enable's
+slew at ``u_queue.g_entry[1]``'s clock gates (16 pins over 320 ps at SS and
+TT, 23 at FF, worst 427 ps) and 7 clock pins at 69.4 ps against 60 at TT.
+The top fails on its IR check, read as in the base, and on the router's
+level; every other check passes.
