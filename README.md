@@ -58,7 +58,9 @@ top's figures again on the flow of commit 4532730, and 560c70b (the second
 revision's slice, run 50; record: Second revision: chains placed with their
 logic, straps apart). Under the release bars (`signoff run --release`,
 record: Release bars on the base revision) the slice and the router pass,
-and the top fails on its IR item alone. The RTL was frozen at
+and the top fails on its IR item alone; on the second revision the slice
+passes them, the router fails on run 62's misses and the top on its IR
+item and the router's level. The RTL was frozen at
 commit 766a13c; the router's output stage changed after it, with run 26's
 report as the reason.
 
