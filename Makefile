@@ -36,7 +36,7 @@ test:
 	@echo "== test: function checks and mutants"
 	@$(MAKE) --no-print-directory --output-sync=target -j 4 SIGNOFF_JOBS=5 FUNCTION_JOBS=1 test-mutants test-function
 	@echo "== test: flow, early sign-off and own checks"
-	@$(MAKE) --no-print-directory --output-sync=target -j 2 EARLY_JOBS=4 test-flow test-early test-checks
+	@$(MAKE) --no-print-directory --output-sync=target -j 2 EARLY_JOBS=4 FLOW_THREADS=4 test-flow test-early test-checks
 	@echo "make test: all checks passed"
 
 # Check the RTL, the bench and its coverage at every level

@@ -11,6 +11,8 @@ SCAN_REPLACE ?= flow/scan/replace.tcl
 SCAN_STITCH ?= flow/scan/stitch.tcl
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 
+include flow/threads.mk
+
 .PHONY: synth floorplan power place pictures check-floorplan check-floorplan-bad FORCE
 FORCE:
 
@@ -26,11 +28,11 @@ endef
 # $(1) level, $(2) stage script, $(3) output folder, $(4) log name
 define run_stage
 	@mkdir -p $(3)/logs
-	@echo "flow: $(1)/$(VARIANT) $(4) started"
+	@echo "flow: $(1)/$(VARIANT) $(4) started at $(call stage_threads,$(1),$(4)) threads"
 	@set -o pipefail; start=$$(date +%s); \
 	  LEVEL=$(1) VARIANT=$(VARIANT) BUILD=$(BUILD) OUT_DIR=$(3) NETLIST=$(NETLIST_$(1)) SCAN_ORDER=$(SCAN_ORDER_$(1)) \
-	  SDC_FILES="$(SDC_$(1))" SCAN_REPLACE=$(SCAN_REPLACE) SCAN_STITCH=$(SCAN_STITCH) FLOW_THREADS=$(FLOW_THREADS) \
-	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) 2>&1 | tee $(3)/logs/$(4).log && \
+	  SDC_FILES="$(SDC_$(1))" SCAN_REPLACE=$(SCAN_REPLACE) SCAN_STITCH=$(SCAN_STITCH) FLOW_THREADS=$(call stage_threads,$(1),$(4)) \
+	  $(OPENROAD) -no_init -no_splash -threads $(call stage_threads,$(1),$(4)) -exit $(2) 2>&1 | tee $(3)/logs/$(4).log && \
 	  echo "flow: $(1)/$(VARIANT) $(4) done in $$(( $$(date +%s) - start )) s"
 endef
 
