@@ -149,33 +149,55 @@ check-test-pins-bad: $(TEST_PINS_BUILD)/test_pins.vvp
 	  || { echo "test_pins: the check missed test_mode unknown after reset"; exit 1; }
 	@echo "test_pins: the check fails on test_mode unknown after reset, as it should"
 
-# Rebuild every level to GDS, then run sign-off and the project's own
-# checks on it. Every step runs even when one before it fails, and the
-# target fails if any did.
+# Rebuild every level to GDS, then run sign-off of every level and the
+# project's own checks on it, side by side: the top's sign-off, the longest,
+# starts first, and the IR spread check waits for the three sign-off runs,
+# whose power it reads. Every step runs even when another fails, writes
+# its result line, and the target fails unless every step wrote PASS.
 SIGNOFF_LEVELS := sru_slice sru_router sru
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
+SIGNOFF_RESULTS := $(BUILD)/signoff/results
+SIGNOFF_PARALLEL ?= 6
+SIGNOFF_JOBS_PARTITION ?= 3
+SIGNOFF_CHECKS := check-flat-timing check-clock-skew check-utilization check-vt check-kept-pins \
+  check-four-state check-four-state-gates check-ir-spread check-ir-spread-bad
+SIGNOFF_STEPS := signoff-run-sru signoff-run-sru_router signoff-run-sru_slice \
+  $(addprefix signoff-check-,$(filter-out check-ir-spread%,$(SIGNOFF_CHECKS))) \
+  $(addprefix signoff-scan-shift-,$(SIGNOFF_LEVELS)) signoff-check-check-ir-spread signoff-check-check-ir-spread-bad
 
-.PHONY: signoff signoff-build
+.PHONY: signoff signoff-build signoff-steps
+# The steps are pattern rules, which make skips for phony targets, so they
+# are not declared phony; no file of their names is ever written
 signoff-build: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/$(VARIANT)/final.gds)
 
 signoff: signoff-build
-	@mkdir -p $(dir $(SIGNOFF_LOG)); : > $(SIGNOFF_LOG)
-	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== signoff run: $$level"; \
-	  signoff run $(if $(filter base,$(VARIANT)),signoff/$$level.toml -D variant=base,signoff/$$level-$(VARIANT).toml) \
-	    -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1; \
-	  result=$$?; tail -n 1 $(BUILD)/signoff/$$level.log | sed "s|^|$$level: |" | tee -a $(SIGNOFF_LOG); \
-	  test $$result -eq 0 || status=1; \
-	done; \
-	for check in check-flat-timing check-clock-skew check-utilization check-vt check-kept-pins check-four-state check-four-state-gates check-ir-spread check-ir-spread-bad; do \
-	  echo "== $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then echo "$$check: PASS" >> $(SIGNOFF_LOG); \
-	  else echo "$$check: FAIL" >> $(SIGNOFF_LOG); status=1; fi; \
-	done; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  echo "== check-scan-shift $$level"; \
-	  if $(MAKE) --no-print-directory check-scan-shift LEVEL=$$level SCAN_SHIFT_STAGE=final; then echo "check-scan-shift $$level: PASS" >> $(SIGNOFF_LOG); \
-	  else echo "check-scan-shift $$level: FAIL" >> $(SIGNOFF_LOG); status=1; fi; \
-	done; \
-	echo "== make signoff summary"; cat $(SIGNOFF_LOG); exit $$status
+	@rm -rf $(SIGNOFF_RESULTS); mkdir -p $(SIGNOFF_RESULTS)
+	@$(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_PARALLEL) signoff-steps || true
+	@echo "== make signoff summary"; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    test -s $(SIGNOFF_RESULTS)/$$step.txt || echo "$$step: FAIL (no result written)" > $(SIGNOFF_RESULTS)/$$step.txt; \
+	    cat $(SIGNOFF_RESULTS)/$$step.txt; \
+	  done | tee $(SIGNOFF_LOG)
+	@! grep -qvE '^[^:]+: (SIGNOFF )?PASS( |$$)' $(SIGNOFF_LOG)
+
+signoff-steps: $(SIGNOFF_STEPS)
+
+# One level's sign-off run; its result line is the verdict
+signoff-run-%:
+	@echo "== signoff run: $*"; mkdir -p $(SIGNOFF_RESULTS)
+	@signoff run $(if $(filter base,$(VARIANT)),signoff/$*.toml -D variant=base,signoff/$*-$(VARIANT).toml) \
+	  -j $(if $(filter sru,$*),$(SIGNOFF_JOBS),$(SIGNOFF_JOBS_PARTITION)) > $(BUILD)/signoff/$*.log 2>&1; \
+	  tail -n 1 $(BUILD)/signoff/$*.log | sed "s|^|$*: |" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
+
+# One own check
+signoff-check-%:
+	@echo "== $*"; mkdir -p $(SIGNOFF_RESULTS)
+	@if $(MAKE) --no-print-directory $*; then result=PASS; else result=FAIL; fi; \
+	  echo "$*: $$result" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
+signoff-check-check-ir-spread signoff-check-check-ir-spread-bad: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+
+# The scan shift simulation through every chain of one level's final netlist
+signoff-scan-shift-%:
+	@echo "== check-scan-shift $*"; mkdir -p $(SIGNOFF_RESULTS)
+	@if $(MAKE) --no-print-directory check-scan-shift LEVEL=$* SCAN_SHIFT_STAGE=final; then result=PASS; else result=FAIL; fi; \
+	  echo "check-scan-shift $*: $$result" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
