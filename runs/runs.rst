@@ -768,3 +768,58 @@ run. The records explain each run.
      - 2
      - 
      - Second revision: tile wires jog beside their own pins, router ECO edits
+   * - 67
+     - sru_slice base
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: synthesis to GDS, whole sign-off, SIGNOFF PASS; run 40's figures again
+     - +11.1 (sign-off)
+     - 0.0
+     - +7.1 (sign-off)
+     - 0
+     - 0 (drc and lvs pass)
+     - 56.9%, 10,374 cells
+     - Rebuild from an empty build folder at pinned thread counts
+   * - 68
+     - sru_router base
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: synthesis to GDS, whole sign-off, SIGNOFF PASS; runs 38 and 39's figures again
+     - +0.04 (sign-off)
+     - 0.0
+     - +5.1 (sign-off)
+     - 0
+     - 0 (drc and lvs pass)
+     - 61.3%, 29,133 cells (final stage's summary)
+     - Rebuild from an empty build folder at pinned thread counts
+   * - 69
+     - sru_slice short
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: placement to GDS, whole sign-off, SIGNOFF PASS; run 50's figures again
+     - +10.5 (sign-off)
+     - 0.0
+     - +8.0 (sign-off)
+     - 0
+     - 0 (drc and lvs pass)
+     - 63.0%, 10,568 cells
+     - Rebuild from an empty build folder at pinned thread counts
+   * - 70
+     - sru_router short
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: placement to GDS, whole sign-off, SIGNOFF FAIL (slack, clocks, electrical); run 62's figures again
+     - -21.0 (sign-off)
+     - -76.2 (final stage)
+     - +3.7 (sign-off)
+     - 0
+     - 0 routing
+     - 70.5%, 30,170 cells
+     - Rebuild from an empty build folder at pinned thread counts
+   * - 71
+     - sru base
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: synthesis to detailed route, run 45's figures again; the ECO did not end before the session's runs stopped
+     - -8.9 routed
+     - -8.9
+     - -0.4 routed
+     - 0
+     - 1 routing
+     - 
+     - Rebuild from an empty build folder at pinned thread counts
