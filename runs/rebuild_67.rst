@@ -1,19 +1,22 @@
 Rebuild from an empty build folder at pinned thread counts
 ==========================================================
 
-Runs 67 to 71: every level of the base and the second revision's slice
-and router rebuilt by ``make`` from an empty build folder on a new machine,
-at commit df35b22, which pins each stage's thread count to that of the runs
-whose figures the documents give (``flow/threads.mk``: the base slice at 7
+Runs 67 to 72: every level of the base and of the second revision rebuilt
+by ``make`` from an empty build folder on a new machine, at commit
+df35b22, which pins each stage's thread count to that of the runs whose
+figures the documents give (``flow/threads.mk``: the base slice at 7
 threads, the base router at 8, the base top at 8 and 11 from its ECO on,
-the second revision's slice at 4 and its router at 4 and 8 from detailed
-routing on). The base ran in the project's checkout
+the second revision's slice at 4, its router at 4 and 8 from detailed
+routing on, and its top at 8). The base ran in the project's checkout
 (``make build/LEVEL/base/final.gds``, the slice and the router side by
 side, then the top); the second revision ran in a second checkout of the
 same commit with its own build folder and the base's as ``BASE_BUILD``
 (``make VARIANT=short BASE_BUILD=... build/LEVEL/short/final.gds``), at
-low priority beside the base. Sign-off ran with ``make signoff-run-LEVEL``,
-the step that ``make signoff`` runs for each level (commit fa077f9).
+low priority beside the base; its build folder linked the base's
+netlists and final databases, which the frozen check reads. Sign-off ran
+with ``make signoff-run-LEVEL``, the step that ``make signoff`` runs for
+each level (commit fa077f9, which changed only the Makefile's sign-off
+targets).
 
 Why
 ---
@@ -78,8 +81,16 @@ and sign-off's wire length and power).
        +10.0 ps, 0 overflow; routed -8.9 ps (TNS -8.9 ps), hold -0.4 ps,
        1 routing violation, clock insertion 475.7 ps mean
      - runs 41 and 45
+   * - 72
+     - sru short
+     - placement to global route on the views of runs 69 and 70;
+       detailed routing started at low priority and had not ended when the
+       session's runs stopped
+     - tree +18.8 ps, hold +10.1 ps (2,050 s); global route +24.0 ps,
+       +10.0 ps, 0 overflow (649 s)
+     - run 64
 
-The top (run 71) read at its tree stage +25.1 ps setup and +10.1 ps hold
+The base top (run 71) read at its tree stage +25.1 ps setup and +10.1 ps hold
 with 1.7% SLVT (run 41's tree stage), and its clock-balancing session on
 the first global route added and removed the same four delay buffers as run
 45 (``u_router`` -49.3 to -22.6 ps from the top's registers, ``u_slice0``
@@ -99,8 +110,8 @@ Not done in this pass
 - The base top's ECO, finish, GDS and sign-off, so ``make signoff`` has
   not yet been run through from an empty folder, and the IR check of the
   top (its ``tool:`` row) was not run again on a rebuilt top.
-- The second revision's top: its placement and views ran, and its tree
-  stage was held back so that the base top had the cores.
+- The second revision's top beyond global routing. Its tree stage was
+  held back for a time so that the base top's ECO had the cores.
 - The own checks of ``make signoff``, apart from the scan shift
   simulation of the base slice and router final netlists (``make
   check-scan-shift LEVEL=... SCAN_SHIFT_STAGE=final``: 8 chains and 20

@@ -823,3 +823,14 @@ run. The records explain each run.
      - 1 routing
      - 
      - Rebuild from an empty build folder at pinned thread counts
+   * - 72
+     - sru short
+     - df35b22 (thread counts pinned)
+     - from an empty build folder: placement to global route on the views of runs 69 and 70, run 64's figures again; detailed routing did not end before the session's runs stopped
+     - +24.0 (global route)
+     - 0.0
+     - +10.0 (global route)
+     - 0
+     - 
+     - 
+     - Rebuild from an empty build folder at pinned thread counts

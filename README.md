@@ -54,9 +54,9 @@ figures come from commits ef9be32 (router), 943c395 (slice) and f760233
 (top; run records: Router: room beside the port registers, repairs that
 keep the placement; Slice register files under the north edge; Top:
 partition clocks balanced on the global routes), with run 58 giving the
-top's figures again on the flow of commit 4532730, runs 67 to 71 giving the
-partitions' figures of both revisions and the top's routed figures again
-from an empty build folder at commit df35b22, and 560c70b (the second
+top's figures again on the flow of commit 4532730, runs 67 to 72 giving the
+partitions' figures of both revisions and the tops' routed and globally
+routed figures again from an empty build folder at commit df35b22, and 560c70b (the second
 revision's slice, run 50; record: Second revision: chains placed with their
 logic, straps apart). Under the release bars (`signoff run --release`,
 record: Release bars on the base revision) the slice and the router pass,
@@ -156,13 +156,14 @@ Open, each with its figure in `signoff/pending`:
   through yet. On a new machine, with each stage's thread count pinned in
   `flow/threads.mk` (commit df35b22), `make` rebuilt from an empty folder
   the base slice and router and the second revision's slice and router to
-  GDS and the base top to detailed routing (runs 67 to 71), and every
-  stage gave its recorded run's figures again: sign-off passes the base
-  slice (setup +11.1 ps), the base router (+0.04 ps) and the short slice
-  (+10.5 ps), and fails the short router on run 62's items. The base
-  top's ECO, finish and sign-off, with the IR check of its `tool:` row,
-  and the second revision's top were not reached in that session (record:
-  Rebuild from an empty build folder at pinned thread counts).
+  GDS, the base top to detailed routing and the short top to global
+  routing (runs 67 to 72), and every stage gave its recorded run's figures
+  again: sign-off passes the base slice (setup +11.1 ps), the base router
+  (+0.04 ps) and the short slice (+10.5 ps), and fails the short router on
+  run 62's items. The base top's ECO, finish and sign-off, with the IR
+  check of its `tool:` row, and the short top's routing were not finished
+  in that session (record: Rebuild from an empty build folder at pinned
+  thread counts).
 
 Known weaknesses: in the top's ECO, slew repair stops at once with RSZ-0074 (a net, `net2047`, whose global route reaches one of its two pins) in every round of runs 45 to 55, so the top's ECO repairs no slew; its rounds read no slew violation before that in run 45, and sign-off's electrical check passes on run 45. Four mutants survive the bench, and in each the
 specification leaves the changed behaviour free (round-robin order among
