@@ -74,12 +74,15 @@ and sign-off's wire length and power).
      - same as run 62
    * - 71
      - sru base
-     - synthesis to detailed route (route 4,676 s); the ECO started at
-       11 threads and had not ended when the session's runs stopped, so
-       finish, GDS and sign-off were not reached
+     - synthesis to detailed route (route 4,676 s) and the ECO's first
+       round; the ECO's second round (11 threads) was routing when the
+       session's runs stopped, so finish, GDS and sign-off were not
+       reached
      - tree +25.1 ps, hold +10.1 ps, SLVT 1.7%; global route +25.1 ps,
        +10.0 ps, 0 overflow; routed -8.9 ps (TNS -8.9 ps), hold -0.4 ps,
-       1 routing violation, clock insertion 475.7 ps mean
+       1 routing violation, clock insertion 475.7 ps mean; ECO round 1
+       (14 cells, 505 nets, 2,442 s) 0 routing violations, setup -0.5 ps,
+       no hold, slew or capacitance miss
      - runs 41 and 45
    * - 72
      - sru short

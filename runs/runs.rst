@@ -815,7 +815,7 @@ run. The records explain each run.
    * - 71
      - sru base
      - df35b22 (thread counts pinned)
-     - from an empty build folder: synthesis to detailed route, run 45's figures again; the ECO did not end before the session's runs stopped
+     - from an empty build folder: synthesis to detailed route and the ECO's first round, run 45's figures again; the ECO's second round did not end before the session's runs stopped
      - -8.9 routed
      - -8.9
      - -0.4 routed
