@@ -8,7 +8,7 @@ KLAYOUT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 
-.PHONY: cts route eco final
+.PHONY: cts route eco final pictures-final
 
 # A later revision clocks these levels' registers in the base's groups,
 # since it keeps the base's chains, which are ordered leaf by leaf
@@ -78,7 +78,13 @@ $$(OUT_$(1))/final.gds: $$(OUT_$(1))/final.odb $(CELL_GDS) $$(EXTRA_GDS_$(1)) $$
 	@if grep -qi "error\|warn.*via" $$(OUT_$(1))/logs/6_gds.log; then echo "flow: $(1) GDS stream has errors or lost vias"; rm -f $$@; exit 1; fi
 	@test -s $$@ && echo "flow: $(1)/$(VARIANT) gds done"
 
+# Layout picture of the final database, as committed in runs/pictures
+# (PICTURE_WIDTH in pixels, 1600 unless given)
+$$(OUT_$(1))/final.png: $$(OUT_$(1))/final.odb flow/lib/picture.py
+	ODB=$$< PNG=$$@ $(OPENROAD) -python -exit flow/lib/picture.py
+
 cts: $$(OUT_$(1))/4_cts.odb
+pictures-final: $$(OUT_$(1))/final.png
 route: $$(OUT_$(1))/5_route.odb
 eco: $$(OUT_$(1))/5_eco.odb
 final: $$(OUT_$(1))/final.gds

@@ -1,4 +1,4 @@
-# Layout picture of a placed level
+# Layout picture of a level's database: placed, routed or final
 
 import os
 import shutil
