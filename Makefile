@@ -150,9 +150,12 @@ check-test-pins-bad: $(TEST_PINS_BUILD)/test_pins.vvp
 	@echo "test_pins: the check fails on test_mode unknown after reset, as it should"
 
 # Rebuild every level to GDS, then run sign-off of every level and the
-# project's own checks on it, side by side: the top's sign-off, the longest,
-# starts first, and the IR spread check waits for the three sign-off runs,
-# whose power it reads. Every step runs even when another fails, writes
+# project's own checks on it, side by side. The top's sign-off waits for
+# the partitions' runs, since it counts each partition with the power of its
+# own run under build/signoff and its levels check reads their verdicts;
+# started beside them, it read an emptied folder and left the partitions'
+# power out of the top's IR analysis. The IR spread check waits for the
+# three sign-off runs, whose power it reads. Every step runs even when another fails, writes
 # its result line, and the target fails unless every step wrote PASS.
 SIGNOFF_LEVELS := sru_slice sru_router sru
 SIGNOFF_LOG := $(BUILD)/signoff/summary.txt
@@ -161,7 +164,7 @@ SIGNOFF_PARALLEL ?= 6
 SIGNOFF_JOBS_PARTITION ?= 3
 SIGNOFF_CHECKS := check-flat-timing check-clock-skew check-utilization check-vt check-kept-pins \
   check-four-state check-four-state-gates check-ir-spread check-ir-spread-bad
-SIGNOFF_STEPS := signoff-run-sru signoff-run-sru_router signoff-run-sru_slice \
+SIGNOFF_STEPS := signoff-run-sru_router signoff-run-sru_slice signoff-run-sru \
   $(addprefix signoff-check-,$(filter-out check-ir-spread%,$(SIGNOFF_CHECKS))) \
   $(addprefix signoff-scan-shift-,$(SIGNOFF_LEVELS)) signoff-check-check-ir-spread signoff-check-check-ir-spread-bad
 
@@ -195,6 +198,7 @@ signoff-check-%:
 	@if $(MAKE) --no-print-directory $*; then result=PASS; else result=FAIL; fi; \
 	  echo "$*: $$result" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
 signoff-check-check-ir-spread signoff-check-check-ir-spread-bad: $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+signoff-run-sru: signoff-run-sru_slice signoff-run-sru_router
 
 # The scan shift simulation through every chain of one level's final netlist
 signoff-scan-shift-%:
