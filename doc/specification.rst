@@ -33,22 +33,23 @@ partitions are hardened on their own and placed as blocks at the top.
 ========== =============== ========== ========= ======== ===========================
 level      module          instances  estimate  measured role
 ========== =============== ========== ========= ======== ===========================
-top        ``sru``         1          12,000    18,275   quad table, intake, queue,
+top        ``sru``         1          12,000    20,865   quad table, intake, queue,
                                                          registers
-bank slice ``sru_slice``   4          19,000    10,211   a quarter of the tile
-router     ``sru_router``  1          22,000    31,842   pack and unpack crossbars
+bank slice ``sru_slice``   4          19,000    10,374   a quarter of the tile
+router     ``sru_router``  1          22,000    29,133   pack and unpack crossbars
 ========== =============== ========== ========= ======== ===========================
 
 The estimates are cells of the top's own logic and of one partition, and
-the measured figures are the placed cells of the final databases (the slice
-of run 15, the router of run 26 and the top of run 25), with scan, clock
-trees and repair cells. The block as built holds 90,961 placed cells
-against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
+the measured figures are the placed cells of the final databases of the
+base revision (the slice of run 67, the router of run 68 and the top of run
+73, which repeat runs 40, 39 and 45), with scan, clock trees and repair
+cells. The block as built holds 91,494 placed cells, 91,511 with its 17
+register files, against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
 and every function present. The difference lies in the slice, which needs
 7,148 logic cells against its estimate of 19,000: the tile is held in its
 four register files, and its bypass, fast clear and merge logic is narrow.
 The router and the top exceed their estimates by their scan flops, clock
-trees and hold buffers (3,547 in the router). The planned size is therefore
+trees and hold buffers (2,183 in the router, 773 in the top). The planned size is therefore
 corrected to the measured one, about 91,000 cells, and no logic is added or
 removed to reach a size. The synthesized counts are in the run records
 (First synthesis).

@@ -1,7 +1,7 @@
 Rebuild from an empty build folder at pinned thread counts
 ==========================================================
 
-Runs 67 to 72: every level of the base and of the second revision rebuilt
+Runs 67 to 74: every level of the base and of the second revision rebuilt
 by ``make`` from an empty build folder on a new machine, at commit
 df35b22, which pins each stage's thread count to that of the runs whose
 figures the documents give (``flow/threads.mk``: the base slice at 7
@@ -14,9 +14,18 @@ same commit with its own build folder and the base's as ``BASE_BUILD``
 (``make VARIANT=short BASE_BUILD=... build/LEVEL/short/final.gds``), at
 low priority beside the base; its build folder linked the base's
 netlists and final databases, which the frozen check reads. Sign-off ran
-with ``make signoff-run-LEVEL``, the step that ``make signoff`` runs for
-each level (commit fa077f9, which changed only the Makefile's sign-off
+first with ``make signoff-run-LEVEL``, the step that ``make signoff`` runs
+for each level (commit fa077f9, which changed only the Makefile's sign-off
 targets).
+
+The work took two sessions. The first (runs 67 to 72) stopped with the
+base top in its ECO's second round and the short top in detailed routing;
+the second kept the build folder, ran the base top's ECO again from its
+routed database, and the short top's routing again from its global route,
+since a stage that stops leaves no database. It then ran ``make signoff``
+and ``make signoff VARIANT=short`` through (runs 73 and 74), at commit
+e09693b, whose only change to the flow is the order of ``make signoff``'s
+steps (below) and a make target that draws the final databases.
 
 Why
 ---
@@ -92,6 +101,18 @@ and sign-off's wire length and power).
      - tree +18.8 ps, hold +10.1 ps (2,050 s); global route +24.0 ps,
        +10.0 ps, 0 overflow (649 s)
      - run 64
+   * - 73
+     - sru base
+     - the ECO again from run 71's routed database (5,248 s at 11
+       threads, beside other runs), finish and GDS; ``make signoff``
+     - ECO: Vt round 71 swaps, setup -8.9 to +10.2 ps; round 1 (14 cells,
+       505 nets) 0 routing violations, setup -0.5 ps; round 2 (4 cells,
+       124 nets) 0 routing violations, setup +6.3 ps, hold +2.2 ps, no
+       slew or capacitance miss, 20,865 cells, SLVT 3.5%; sign-off SIGNOFF
+       OPEN, 29 checks passed, open: ir (3.7261% on VDD at u_slice2,
+       2.9914% on VSS at u_slice1); setup +6.286 ps, hold +2.233 ps, wire
+       342,190 um, 210.06 mW
+     - runs 45 and 58
 
 The base top (run 71) read at its tree stage +25.1 ps setup and +10.1 ps hold
 with 1.7% SLVT (run 41's tree stage), and its clock-balancing session on
@@ -106,6 +127,59 @@ Every stage that ran gave its recorded run's figures again, so the thread
 pins are enough for the flow to repeat itself from committed files on a new
 machine. The wall times above are longer than the recorded runs' (run 38's
 route took 2,102 s) because the levels ran side by side on 15 cores.
+
+make signoff
+------------
+
+``make signoff`` on the base (run 73) found every final database up to
+date and ran its 15 steps. Its first pass, with the Makefile of commit
+fa077f9, started the top's sign-off beside the partitions'. A sign-off run
+empties its folder when it starts, and the top counts each partition with
+the power of that partition's own run under ``build/signoff`` and checks
+under ``levels`` that this run passed on the same GDS; so the top read
+emptied folders. Its ``levels`` check failed (``no run of its own has
+judged this GDS``), its power read 16.365 mW against the 210.06 mW in
+``runs/signoff.csv`` (``record`` failed), and its IR check passed at 1.11%
+with the partitions' current left out, with the tool's note that nothing
+failed under the pending row. Commit e09693b makes the top's step wait for
+the partitions' two. The second pass (60 minutes, beside the short top's
+routing and ECO) gave::
+
+  sru_router: SIGNOFF PASS sru_router-base: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  sru_slice: SIGNOFF PASS sru_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  sru: SIGNOFF OPEN sru-base (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+  check-flat-timing: FAIL
+  check-clock-skew: PASS
+  check-utilization: PASS
+  check-vt: PASS
+  check-kept-pins: PASS
+  check-four-state: PASS
+  check-four-state-gates: PASS
+  check-scan-shift sru_slice: PASS
+  check-scan-shift sru_router: PASS
+  check-scan-shift sru: PASS
+  check-ir-spread: PASS
+  check-ir-spread-bad: PASS
+
+The top's IR check, run on the rebuilt top, puts each partition's current
+on the same single nodes as its ``tool:`` row states and reads the same
+figures: ``fail drop/VDD: 3.7261 % (at most 2), 26.1 mV at u_slice2
+(396.036, 72.429)`` and ``fail drop/VSS: 2.9914 %, 20.9 mV at u_slice1
+(65.988, 25.245)``, both open under the row. ``make check-ir-spread``
+reads ``worst 1.532 % (10.7 mV) at (445.1400, 91.3290) on VDD in u_slice2,
+limit 2.0 %, 8372 taps: PASS``. Flat timing fails as its pending row
+states: ``shift/fast: hold WNS -0.6 ps, TNS -1.8 ps, 5 failing endpoints,
+the worst at u_slice1/load_data[93]_reg/D``, with setup and hold in func
+and setup in shift met and 0 unconstrained endpoints over 91,511 cells.
+The clock skew check reads 68.7 ps of flop skew at the top and a
+partition offset of +45.6 ps at most (``u_slice2``). The scan shift
+simulation passes through 8, 20 and 9 chains, and the four-state check
+passes its 240 checks on the RTL and on the final netlists.
+
+The router's final summary counts 29,133 cells, where the runs table's
+row for run 39 reads 29,132; 29,133 is the count that makes the flat
+netlist's 91,511 cells (4 x 10,374 + 29,133 + 20,865 and the 17 register
+files), so the documents now give 29,133.
 
 Not done in this pass
 ---------------------

@@ -834,3 +834,14 @@ run. The records explain each run.
      - 
      - 
      - Rebuild from an empty build folder at pinned thread counts
+   * - 73
+     - sru base; all base levels
+     - e09693b (make signoff waits for the partitions' runs before the top's)
+     - the ECO again from run 71's routed database, finish and GDS; ``make signoff``: slice and router SIGNOFF PASS, top SIGNOFF OPEN (ir, the tool row), own checks pass but flat timing (hold -0.6 ps in shift); run 45's figures again
+     - +6.3
+     - 0.0
+     - +2.2
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 20,865 cells
+     - Rebuild from an empty build folder at pinned thread counts
