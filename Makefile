@@ -149,8 +149,10 @@ check-test-pins-bad: $(TEST_PINS_BUILD)/test_pins.vvp
 	  || { echo "test_pins: the check missed test_mode unknown after reset"; exit 1; }
 	@echo "test_pins: the check fails on test_mode unknown after reset, as it should"
 
-# Rebuild every level to GDS, then run sign-off of every level and the
-# project's own checks on it, side by side. The top's sign-off waits for
+# Rebuild every level to GDS and run sign-off of every level and the
+# project's own checks on it, side by side: each level's sign-off and scan
+# shift start once its own GDS is built, and the other own checks once every
+# level's is. The top's sign-off also waits for
 # the partitions' runs, since it counts each partition with the power of its
 # own run under build/signoff and its levels check reads their verdicts;
 # started beside them, it read an emptied folder and left the partitions'
@@ -173,7 +175,7 @@ SIGNOFF_STEPS := signoff-run-sru_router signoff-run-sru_slice signoff-run-sru \
 # are not declared phony; no file of their names is ever written
 signoff-build: $(foreach level,$(SIGNOFF_LEVELS),$(BUILD)/$(level)/$(VARIANT)/final.gds)
 
-signoff: signoff-build
+signoff:
 	@rm -rf $(SIGNOFF_RESULTS); mkdir -p $(SIGNOFF_RESULTS)
 	@$(MAKE) --no-print-directory --output-sync=target -k -j $(SIGNOFF_PARALLEL) signoff-steps || true
 	@echo "== make signoff summary"; \
@@ -185,15 +187,17 @@ signoff: signoff-build
 
 signoff-steps: $(SIGNOFF_STEPS)
 
-# One level's sign-off run; its result line is the verdict
-signoff-run-%:
+# One level's sign-off run; its result line is the verdict. Each step
+# waits only for the databases that it reads, so the partitions' runs go on
+# while the top is still built.
+signoff-run-%: $(BUILD)/%/$(VARIANT)/final.gds
 	@echo "== signoff run: $*"; mkdir -p $(SIGNOFF_RESULTS)
 	@signoff run $(if $(filter base,$(VARIANT)),signoff/$*.toml -D variant=base,signoff/$*-$(VARIANT).toml) \
 	  -j $(if $(filter sru,$*),$(SIGNOFF_JOBS),$(SIGNOFF_JOBS_PARTITION)) > $(BUILD)/signoff/$*.log 2>&1; \
 	  tail -n 1 $(BUILD)/signoff/$*.log | sed "s|^|$*: |" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
 
 # One own check
-signoff-check-%:
+signoff-check-%: signoff-build
 	@echo "== $*"; mkdir -p $(SIGNOFF_RESULTS)
 	@if $(MAKE) --no-print-directory $*; then result=PASS; else result=FAIL; fi; \
 	  echo "$*: $$result" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt
@@ -201,7 +205,7 @@ signoff-check-check-ir-spread signoff-check-check-ir-spread-bad: $(addprefix sig
 signoff-run-sru: signoff-run-sru_slice signoff-run-sru_router
 
 # The scan shift simulation through every chain of one level's final netlist
-signoff-scan-shift-%:
+signoff-scan-shift-%: $(BUILD)/%/$(VARIANT)/final.gds
 	@echo "== check-scan-shift $*"; mkdir -p $(SIGNOFF_RESULTS)
 	@if $(MAKE) --no-print-directory check-scan-shift LEVEL=$* SCAN_SHIFT_STAGE=final; then result=PASS; else result=FAIL; fi; \
 	  echo "check-scan-shift $*: $$result" > $(SIGNOFF_RESULTS)/$@.txt; cat $(SIGNOFF_RESULTS)/$@.txt

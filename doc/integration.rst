@@ -208,11 +208,14 @@ through the partitions' own views, one corner in each session.
 Open items
 ----------
 
-The design is not signed off. Every item below stands open in the sign-off
-records with this figure, and applies to the base revision. The slice
-(run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off runs;
-the top (run 45) passes every check of its whole run but the IR check, which
-is a fault of the analysis. In the second revision the slice (run 50,
+The design is not signed off; release 1.0 is made from the best routed
+databases. Every item below stands open in the sign-off records with this
+figure, and applies to the base revision unless it says otherwise. The
+slice (run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off
+runs; the top (run 45) passes every check of its whole run but the IR
+check, which is a fault of the analysis. Rebuilt from an empty build folder
+and judged by ``make signoff``, every level gives these figures again (runs
+67, 68 and 73). In the second revision the slice (run 50,
 SIGNOFF PASS), the router (run 62, SIGNOFF FAIL) and the top (run 64,
 SIGNOFF FAIL on the IR check and the router's level) have final databases,
 all with the base's logic kept.
