@@ -57,7 +57,7 @@ check-vt-bad:
 TOP_CHECKED := $(BUILD)/sru/$(VARIANT)/$(CHECKED_STAGE).odb
 BASE_PINS := $(BASE_BUILD)/sru/pins_base.csv
 
-check-kept-pins: $(BASE_PINS)
+check-kept-pins: $(BASE_PINS) $(if $(filter-out base,$(VARIANT)),$(BUILD)/sru/pins_$(VARIANT).csv)
 	$(OPENROAD) -python -exit flow/checks/kept_pins.py --csv $(BASE_PINS) \
 	  --base-settings flow/sru/base.tcl --odb $(TOP_CHECKED)
 	$(OPENROAD) -python -exit flow/checks/kept_pins.py $(BASE_BUILD)/sru/base/2_floorplan.odb $(TOP_CHECKED)
