@@ -245,6 +245,10 @@ second revision         the slice, placed with the base's chains, gives SIGNOFF
                         as in the base, and on the router's level alone
                         (run 64: setup +11.0 ps, hold +0.4 ps); its final
                         die keeps every kept pin
+short flat timing       second revision: setup -7.2 ps at SS in func (TNS
+                        -38.4 ps) on 10 clock-gate enables of ``u_slice2``'s tile output,
+                        fed by ``tile2_st_ready`` (run 74); the other modes
+                        and corners are met
 second revision bumps   the last VSS pad meets one M9 strap of its group
                         (see Power); sign-off reads 2.44% on VDD and 2.83%
                         on VSS with each partition's current on one node,

@@ -181,16 +181,63 @@ row for run 39 reads 29,132; 29,133 is the count that makes the flat
 netlist's 91,511 cells (4 x 10,374 + 29,133 + 20,865 and the 17 register
 files), so the documents now give 29,133.
 
-Not done in this pass
----------------------
+The second revision
+-------------------
 
-- The base top's ECO, finish, GDS and sign-off, so ``make signoff`` has
-  not yet been run through from an empty folder, and the IR check of the
-  top (its ``tool:`` row) was not run again on a rebuilt top.
-- The second revision's top beyond global routing. Its tree stage was
-  held back for a time so that the base top's ECO had the cores.
-- The own checks of ``make signoff``, apart from the scan shift
-  simulation of the base slice and router final netlists (``make
-  check-scan-shift LEVEL=... SCAN_SHIFT_STAGE=final``: 8 chains and 20
-  chains, both PASS).
-- Hand-off views (``make handoff``) were not written from these databases.
+The short top's detailed routing ran again from run 72's global route
+(8,983 s at 8 threads, at low priority beside the base top's ECO and
+sign-off) and left 2 violations, as in run 64. Its ECO (Vt round of 10
+swaps, setup -0.7 to +10.8 ps; one routed round of 13 cells and 389 nets,
+0 routing violations, setup +11.0 ps, hold +0.2 ps at FF, no slew or
+capacitance miss, 20,836 cells, SLVT 2.6%) was killed by the machine's
+memory limit at its first start, with the base's sign-off, release runs
+and hand-off beside it, and ran through from the routed database at its
+second (3,655 s). Its final layout draws the committed picture of run 64
+byte for byte.
+
+``make signoff VARIANT=short`` (run 74), with the Makefile of commit
+dd9eb86, which starts each level's sign-off once its own GDS is built,
+judged the slice and the router while the top was still in its ECO, and
+gave::
+
+SHORT_SUMMARY
+
+The slice and the router give the verdicts and figures of runs 50 and 62
+again (slice setup +10.462 ps, hold +7.955 ps; router setup -21.038 ps at
+``rb_data[177]``, ``regw_data[410]`` -0.8 ps, 16 scan-enable pins at
+0.4207 ns of slew at SS). SHORT_TOP_TEXT
+
+``check-kept-pins`` failed because the short revision's pin list, which
+it reads, was never built: no rule named it as a prerequisite, and the
+earlier sessions had built it by hand with ``make top-pins``. Commit
+bc59e25 makes the check build it; run alone after that (``make
+VARIANT=short check-kept-pins``), the check passes on the final top: 1,104
+north, 1,108 south and 124 west pins keep x, y and layer, and the 83 east
+pins keep their order and move 22.656 um west with the die.
+
+``check-flat-timing`` fails in the second revision on a path that the
+base meets, and which no earlier run had read: setup -7.2 ps (TNS -38.4
+ps, 10 endpoints) at SS in func, from ``tile2_st_ready`` into the enable of
+``u_slice2``'s tile output clock gate ``u_tile.u_out_gate.u_icg_split_6``.
+The port's input delay is counted from a slice register's clock (505.5 ps
+after the edge) while the gate's own clock arrives at 340.3 ps, so the
+path loses the gate's lead over the registers; every other mode and
+corner passes, with 0 unconstrained endpoints over 93,295 cells, and the
+clock skew check reads 73.1 ps of flop skew and +44.9 ps of partition
+offset. No fix was tried; the item is added to the second revision's
+pending row.
+
+Not done
+--------
+
+- No single ``make signoff`` has been run from a clean checkout in one
+  go: a whole rebuild takes about six hours of wall time on this machine,
+  as long as a session's window for runs, so it ran as ``make`` targets
+  over two sessions with the build folder kept between them, and ``make
+  signoff`` then found every stage up to date but the ones that had
+  stopped. Every stage's inputs are tracked by content, so a stage that
+  ran in the first session and one that would run in a single pass read
+  the same files.
+- The short top's ECO was stopped once by the machine's memory limit
+  (its process killed at 16 GB while the base's sign-off, release runs and
+  hand-off ran beside it) and started again from its routed database.
