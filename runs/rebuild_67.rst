@@ -200,12 +200,32 @@ dd9eb86, which starts each level's sign-off once its own GDS is built,
 judged the slice and the router while the top was still in its ECO, and
 gave::
 
-SHORT_SUMMARY
+  sru_router: SIGNOFF FAIL sru_router-short (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: macros, antenna, rebuilt, levels, goals, faults
+  sru_slice: SIGNOFF PASS sru_slice-short: 29 passed; not applicable: antenna, rebuilt, levels, goals, faults
+  sru: SIGNOFF FAIL sru-short (not signed off): 29 passed; failed: ir, levels; not applicable: antenna, rebuilt, faults
+  check-flat-timing: FAIL
+  check-clock-skew: PASS
+  check-utilization: PASS
+  check-vt: PASS
+  check-kept-pins: FAIL
+  check-four-state: PASS
+  check-four-state-gates: PASS
+  check-scan-shift sru_slice: PASS
+  check-scan-shift sru_router: PASS
+  check-scan-shift sru: PASS
+  check-ir-spread: PASS
+  check-ir-spread-bad: PASS
 
 The slice and the router give the verdicts and figures of runs 50 and 62
 again (slice setup +10.462 ps, hold +7.955 ps; router setup -21.038 ps at
 ``rb_data[177]``, ``regw_data[410]`` -0.8 ps, 16 scan-enable pins at
-0.4207 ns of slew at SS). SHORT_TOP_TEXT
+0.4207 ns of slew at SS). The top fails on its IR check, read as in the base with
+each partition's current on one node (``fail drop/VDD: 2.439 %, 17.1 mV at
+u_slice2 (379.023, 72.429)``, ``fail drop/VSS: 2.83 %, 19.8 mV at u_slice1
+(60.345, 25.245)``), and on ``levels``, since the router's own run fails;
+every other check passes, with setup +10.953 ps, hold +0.429 ps and 212.76
+mW, as in run 64. ``make check-ir-spread VARIANT=short`` reads 1.279% (VSS,
+u_slice0).
 
 ``check-kept-pins`` failed because the short revision's pin list, which
 it reads, was never built: no rule named it as a prerequisite, and the

@@ -100,8 +100,8 @@ commits differ from the release's only in documents and in the order of
      - ``SIGNOFF FAIL sru_router-short (not signed off): 25 passed; failed: slack, clocks, electrical``
      - 3,269 s, 2 cores
    * - sru short
-     - SHORT_TOP_RELEASE
-     - SHORT_TOP_RELEASE_TIME
+     - ``SIGNOFF FAIL sru-short (not signed off): 29 passed; failed: ir, levels``
+     - 2,165 s, 4 cores
 
 Every verdict is the one of the earlier release-bar runs above, with the
 same figures: the base top fails on its IR check alone (``fail drop/VDD:

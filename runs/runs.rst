@@ -848,7 +848,7 @@ run. The records explain each run.
    * - 74
      - sru short; all levels of the second revision
      - dd9eb86 (each level's sign-off starts once its GDS is built)
-     - detailed route again from run 72's global route, ECO (stopped once by the memory limit, then run through), finish and GDS; ``make signoff VARIANT=short``: slice SIGNOFF PASS, router SIGNOFF FAIL (run 62's items), SHORT_TOP_ROW; own checks pass but flat timing (setup -7.2 ps in func) and kept pins (pin list not built; passes with commit bc59e25); run 64's figures again
+     - detailed route again from run 72's global route, ECO (stopped once by the memory limit, then run through), finish and GDS; ``make signoff VARIANT=short``: slice SIGNOFF PASS, router SIGNOFF FAIL (run 62's items), top SIGNOFF FAIL (ir, the tool row, and levels); own checks pass but flat timing (setup -7.2 ps in func) and kept pins (pin list not built; passes with commit bc59e25); run 64's figures again
      - +11.0
      - 0.0
      - +0.2 (ECO)
@@ -859,7 +859,7 @@ run. The records explain each run.
    * - 75
      - every level, both revisions
      - b97d1ec (partitions), e09693b (base top), dd9eb86 (short top)
-     - ``signoff run --release`` on the rebuilt final databases: base slice and router SIGNOFF PASS, base top FAIL (ir); short slice PASS, short router FAIL (slack, clocks, electrical), short top SHORT_TOP_REL_ROW
+     - ``signoff run --release`` on the rebuilt final databases: base slice and router SIGNOFF PASS, base top FAIL (ir); short slice PASS, short router FAIL (slack, clocks, electrical), short top FAIL (ir, levels)
      - 
      - 
      - 
