@@ -247,6 +247,15 @@ clock skew check reads 73.1 ps of flop skew and +44.9 ps of partition
 offset. No fix was tried; the item is added to the second revision's
 pending row.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_VARIANTS=base`` and, in the second revision's
+checkout, ``make handoff HANDOFF_VARIANTS=short`` wrote the 12 views of
+each level (GDS, LEF, Liberty at three corners, netlist, SPEF at three
+corners, SDC of both modes and the pin file) from these final databases,
+after each revision's ``make signoff`` had ended.
+
 Not done
 --------
 
