@@ -172,16 +172,20 @@ nothing else claims that slot, so with the shader ready it is transferred on
 Newly accepted free quads go first, and ready entries take every issue slot
 left over. A ready entry is a quad that waited and whose predecessors have
 been released, or a free quad that could not be issued at once because every
-return-buffer credit was taken (after a ``regw_ready`` stall). If ready
+return-buffer credit was taken (after a ``regw_ready`` stall). While free
+quads keep arriving, such a quad is issued only through the starvation relief
+below, so it can wait well past the bound of a free quad. If ready
 entries are passed over for 8 cycles in a row, ``quad_ready`` is held low for
 one cycle to open a slot, and again until they are issued.
 
 The block holds at most 64 quads between acceptance and release (parameter
-``QUAD_TABLE_DEPTH``). Tags are 0 to 63, the entry numbers. ``quad_ready`` falls when fewer than
-two entries are free, while a tile command waits or runs, and in reset.
+``QUAD_TABLE_DEPTH``). Tags are 0 to 63, the entry numbers. ``quad_ready``
+falls one edge after fewer than two entries are free, counting the quad in the
+intake register, so a full table holds exactly ``QUAD_TABLE_DEPTH`` quads. It
+is also low while a tile command waits or runs, and in reset.
 
-One quad is read and one result is written back each cycle as long as the
-shader's round trip (from the ``regw`` transfer to the result) is at most
+One quad that does not collide with a quad in flight is read and one result
+is written back each cycle as long as the shader's round trip (from the ``regw`` transfer to the result) is at most
 ``QUAD_TABLE_DEPTH`` - 16 cycles. ``res_ready`` is high whenever the core is
 out of reset and no tile command is running.
 
@@ -211,7 +215,9 @@ A tile command waits until every earlier quad has been released and written,
 and until the previous tile command has finished. It then runs, and later
 quads are accepted only when it has finished. A load has finished when its last
 word has been written on every port, a store when its last word has been
-accepted on every port, a clear one cycle after it starts. Load words may
+accepted on every port, a clear one cycle after it starts. A descriptor behind
+a clear is taken 6 edges after the clear, or 8 edges after the last earlier
+result if that is later. Load words may
 arrive with gaps, and store back-pressure may last any number of cycles on any
 port.
 
@@ -249,9 +255,12 @@ Registers
 The registers are reached over APB3 at 32-bit word addresses. Accesses to
 ``ID`` and ``CONTROL`` complete without a wait state. Registers of the core
 domain are read or written through a handshake with ``clk`` and complete after
-a few ``apb_pclk`` cycles, with ``apb_pready`` low until then. An access to an
+at most 6 ``apb_pclk`` cycles plus 8 ``clk`` cycles (3 wait states at the rated
+clocks), with ``apb_pready`` low until then. An access to a core register waits
+while ``clk`` is stopped and completes when it runs again. An access to an
 address not listed completes without a wait state with ``apb_pslverr`` and
 ``apb_prdata`` 0. Writes to read-only registers are ignored without an error.
+Bits that the table does not name read 0, and writes to them are ignored.
 
 =========== ================== ====== ======= =====================================
 address     name               access domain  content
@@ -271,8 +280,13 @@ address     name               access domain  content
 =========== ================== ====== ======= =====================================
 
 The counters are 32 bits wide, wrap, and count only while ``COUNT_ENABLE`` is
-1. They and the error flags are cleared by the core reset. The data path never
-depends on a register.
+1. ``CONTROL`` takes effect in the core within 8 ``apb_pclk`` cycles plus 8
+``clk`` cycles after a write to it completes, after an APB reset is released,
+or after a core reset that overlapped either is released, and events in that
+time may be counted either way. A core reset alone does not change
+``COUNT_ENABLE``. Until ``apb_pclk`` has run after power-up, whether the
+counters count is free. The counters and the error flags are cleared by the
+core reset. The data path never depends on a register.
 
 Resets
 ------
@@ -283,15 +297,17 @@ a tile clear or load must follow before colors are read again. The shader must
 drop its outstanding quads with the same reset. From the moment ``rst_n``
 falls, ``quad_ready``, ``res_ready`` and every ``tileN_ld_ready`` are low and
 ``regw_valid`` and every ``tileN_st_valid`` are low, until the reset has been
-released and synchronized (two ``clk`` edges after ``rst_n`` rises). A
-descriptor offered in the first cycle after that is taken as soon as
-``quad_ready`` rises. An APB access to a core register while the core is in
-reset, or one that is waiting when the core reset reaches the APB side,
-completes at once with ``apb_pslverr``. ``ID`` and ``CONTROL`` stay
-accessible. ``CONTROL`` is sent to the core again when the core leaves reset.
+released and synchronized (two ``clk`` edges after ``rst_n`` rises).
+``quad_ready`` rises at the third ``clk`` edge after ``rst_n`` rises, so a
+descriptor offered in the first cycle after the reset is taken at the fourth.
+An APB access to a core register while the core is in reset, or one that is
+waiting when the core reset reaches the APB side, completes at once with
+``apb_pslverr``. ``ID`` and ``CONTROL`` stay accessible. ``CONTROL`` is sent to the core again when the core leaves reset.
 
 An APB reset (``apb_presetn`` low) resets ``CONTROL`` and the APB side of the
 handshake and never disturbs the quad traffic. While it is asserted and until
 two ``apb_pclk`` edges after it is released, ``apb_pready``, ``apb_pslverr`` and
-``apb_prdata`` are 0, and an access that is open when the reset ends is then
-completed normally, with one wait state even for ``ID`` and ``CONTROL``. ``CONTROL`` is sent to the core again after the reset.
+``apb_prdata`` are 0, and an access that is open when the reset ends is
+completed after those two edges, with one wait state for ``ID``, ``CONTROL``
+and unlisted addresses and through the handshake for core registers.
+``CONTROL`` is sent to the core again after the reset.
