@@ -16,8 +16,9 @@ file mkdir $report_dir
 if {![dict exists {slow max fast min} $corner]} {
   error "flat: FLAT_CORNER must be slow or fast, not $corner"
 }
-set checked [dict get {slow max fast min} $corner]
-set other [dict get {slow min fast max} $corner]
+# Setup is judged at SS, hold at both corners
+set checked [dict get {slow {max min} fast min} $corner]
+set other [dict get {slow {} fast max} $corner]
 set kinds {max setup min hold}
 step "start"
 
@@ -46,7 +47,7 @@ proc slack_figures {side} {
     [sta::endpoint_violation_count $side]]
 }
 
-# Take both kinds of slack, though only one is checked at this corner
+# Take both kinds of slack
 step "timing"
 set figures {}
 foreach side {max min} {
@@ -57,20 +58,24 @@ foreach side {max min} {
     dict set figures $side [format "%s WNS %.1f ps, TNS %.1f ps, %s" \
       [dict get $kinds $side] [expr {min($worst, 0.0)}] $total [counted $count "failing endpoint"]]
   }
-  if {$side eq $checked} {
-    set checked_worst $worst
-  }
+  dict set worst_slack $side $worst
 }
-step [dict get $figures $checked]
+foreach side $checked {
+  step [dict get $figures $side]
+}
 
 # Write the figures, the worst paths and the unconstrained endpoints
 set handle [open $report w]
 puts $handle "Flat timing of [setting FLAT_DESIGN sru], mode $mode, $corner corner, [counted $cells cell]"
 puts $handle [expr {$estimate ? "Parasitics: none (estimate), clocks propagated" : "Parasitics: extracted, clocks propagated"}]
-puts $handle "Checked at this corner: [dict get $figures $checked]"
-puts $handle "Not checked at this corner: [dict get $figures $other]"
+foreach side $checked {
+  puts $handle "Checked at this corner: [dict get $figures $side]"
+}
+foreach side $other {
+  puts $handle "Not checked at this corner: [dict get $figures $side]"
+}
 close $handle
-foreach side [list $checked $other] {
+foreach side [concat $checked $other] {
   set endpoints {}
   foreach end [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
     set endpoint [get_property $end endpoint]
@@ -92,14 +97,18 @@ puts $handle [expr {$unconstrained ? $listing : "Every endpoint is constrained."
 close $handle
 step "wrote $report"
 
-# Fail on negative slack of the checked kind
-set kind [dict get $kinds $checked]
-if {$checked_worst eq ""} {
-  fail $kind "no constrained paths"
-} elseif {$checked_worst < 0} {
-  fail $kind "[dict get $figures $checked], the worst at [get_full_name [lindex [dict get $worst_endpoints $checked] 0]]"
+# Fail on negative slack of each checked kind
+foreach side $checked {
+  set kind [dict get $kinds $side]
+  set worst [dict get $worst_slack $side]
+  if {$worst eq ""} {
+    fail $kind "no constrained paths"
+  } elseif {$worst < 0} {
+    fail $kind "[dict get $figures $side], the worst at [get_full_name [lindex [dict get $worst_endpoints $side] 0]]"
+  }
 }
 if {$estimate} {
   fail estimate "timed without SPEFs (FLAT_ESTIMATE=1), so the figures are estimates"
 }
-finish "[dict get $figures $checked], [counted $unconstrained "unconstrained endpoint"], [counted $cells cell][expr {$estimate ? ", estimate" : ""}]"
+set summary [join [lmap side $checked {dict get $figures $side}] ", "]
+finish "$summary, [counted $unconstrained "unconstrained endpoint"], [counted $cells cell][expr {$estimate ? ", estimate" : ""}]"

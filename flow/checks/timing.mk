@@ -44,7 +44,7 @@ FLAT_TIMING_RUN = FLAT_REPORTS=$(FLAT_TIMING_OUT) BUILD=$(BUILD) VARIANT=$(VARIA
   $(STA) -no_init -no_splash -exit flow/checks/flat_timing.tcl
 
 # Flat timing of the top with its partitions expanded, setup at the slow
-# corner and hold at the fast one, in both modes side by side
+# corner and hold at both, in both modes side by side
 check-flat-timing:
 	@mkdir -p $(FLAT_TIMING_OUT)
 	@rm -f $(FLAT_TIMING_OUT)/*.status $(FLAT_TIMING_OUT)/*.log $(FLAT_TIMING_OUT)/*.rpt
