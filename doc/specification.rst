@@ -176,6 +176,13 @@ The registers decode in the ``apb_pclk`` domain, where the control register is
 held. Event counters, the occupancy and the sticky error flags live in the
 ``clk`` domain because their events come at the core rate. They are read as
 held status through a request and acknowledge handshake with held data.
+The core keeps a copy of ``COUNT_ENABLE`` that has no reset, because a core
+reset alone must not change it. The APB side sends the register over a second
+handshake after its own reset, after each write and whenever the core leaves
+reset, and the copy takes every transfer, also one served during a core reset.
+An APB reset clears the request toggle and sets the sent value to 1, so the
+core can take the reset value of ``COUNT_ENABLE`` while the APB reset is still
+asserted.
 
 Sizes and margins
 -----------------

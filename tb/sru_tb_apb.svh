@@ -113,6 +113,9 @@
       if (request.mode == APB_CHECKED) begin
         check_apb_outcome(request);
       end
+      if (request.write && {request.addr[11:2], 2'b00} == ADDR_CONTROL && !apb_last_error) begin
+        control_written(request.wdata[0]);
+      end
       apb_completed++;
     end
   end
@@ -173,25 +176,43 @@
   // The lower bound is taken 30 edges ahead, so that a counter a few edges behind its events still passes.
   task automatic apb_expect_counter_between(input logic [11:0] addr, input string what);
     int low;
-    low = counter_expected(addr);
+    low = counter_min(addr);
     repeat (30) @(negedge clk);
     apb_finish(apb_start(1'b0, addr, '0, APB_CHECKED));
-    check_counter_between(addr, low, what);
+    check_counter_between(apb_last_data, low, counter_max(addr), what);
   endtask
 
-  function automatic void check_counter_between(logic [11:0] addr, int low, string what);
-    int high;
-    high = counter_expected(addr);
-    if (int'(apb_last_data) < low || int'(apb_last_data) > high) begin
-      fail($sformatf("%s: read %0d, expected %0d to %0d", what, apb_last_data, low, high));
+  function automatic void check_counter_between(logic [31:0] value, int low, int high, string what);
+    if (int'(value) < low || int'(value) > high) begin
+      fail($sformatf("%s: read %0d, expected %s", what, value, count_range(low, high)));
     end
   endfunction
 
-  function automatic int counter_expected(logic [11:0] addr);
+  function automatic string count_range(int low, int high);
+    if (low == high) begin
+      return $sformatf("%0d", low);
+    end
+    return $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  function automatic int counter_min(logic [11:0] addr);
     case (addr)
-      ADDR_QUAD_COUNT: return count_quads;
-      ADDR_RESULT_COUNT: return count_results;
-      ADDR_TILE_COUNT: return count_tiles;
+      ADDR_QUAD_COUNT: return count_quads_min;
+      ADDR_RESULT_COUNT: return count_results_min;
+      ADDR_TILE_COUNT: return count_tiles_min;
+      default: return count_wait_min;
+    endcase
+  endfunction
+
+  function automatic int counter_max(logic [11:0] addr);
+    case (addr)
+      ADDR_QUAD_COUNT: return count_quads_max;
+      ADDR_RESULT_COUNT: return count_results_max;
+      ADDR_TILE_COUNT: return count_tiles_max;
       default: return count_wait_max;
     endcase
+  endfunction
+
+  function automatic bit counter_exact(logic [11:0] addr, int expected);
+    return counter_min(addr) == expected && counter_max(addr) == expected;
   endfunction

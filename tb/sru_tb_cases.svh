@@ -702,6 +702,9 @@
     int errors_before;
     errors_before = error_count;
     note($sformatf("cases: %s, %s", path, case_title));
+
+    // Start clear of a counting window, because a core reset that overlaps one opens another and the scenario counts every event
+    wait_count_settled();
     assert_core_reset();
 
     // Forget the previous scenario

@@ -48,14 +48,23 @@
   int position_quads [TILE_PIXELS][$];
   int live_quads [$];
 
-  // Register expectations
-  int count_quads = 0;
-  int count_results = 0;
+  // Register expectations, each counter between a lower and an upper bound
+  int count_quads_min = 0;
+  int count_quads_max = 0;
+  int count_results_min = 0;
+  int count_results_max = 0;
   int count_wait_min = 0;
   int count_wait_max = 0;
-  int count_tiles = 0;
+  int count_tiles_min = 0;
+  int count_tiles_max = 0;
+  logic [31:0] control_value = 32'h1;
   bit counting = 1'b1;
   logic [2:0] error_expected = '0;
+
+  // Counting window, open from power-up
+  localparam real WINDOW_OPEN = 1.0e30;
+  real count_free_until = WINDOW_OPEN;
+  bit core_reset_overlap = 1'b1;
 
   // Tile command in the block, at most one at a time
   bit tile_active = 1'b0;
@@ -134,6 +143,64 @@
   function automatic void note(string message);
     $display("[edge %0d] %s", now, message);
   endfunction
+
+  // COUNT_ENABLE may still be on its way to the core
+  function automatic bit count_free();
+    return $realtime <= count_free_until;
+  endfunction
+
+  function automatic bit count_sure();
+    return counting && !count_free();
+  endfunction
+
+  function automatic bit count_possible();
+    return counting || count_free();
+  endfunction
+
+  // CONTROL takes effect in the core within 8 apb_pclk cycles plus 8 clk cycles
+  function automatic void open_count_window();
+    real close;
+    close = $realtime + 8.0 * apb_period_ns + 8.0 * clk_period_ns;
+    if (close > count_free_until) begin
+      count_free_until = close;
+    end
+    if (rst_n !== 1'b1) begin
+      core_reset_overlap = 1'b1;
+    end
+  endfunction
+
+  function automatic void control_written(bit value);
+    control_value = 32'(value);
+    counting = value;
+    open_count_window();
+  endfunction
+
+  // CONTROL returns to 1 as soon as the APB reset is asserted, and the window lasts until after its release
+  always @(negedge apb_presetn) begin
+    control_value = 32'h1;
+    counting = 1'b1;
+    count_free_until = WINDOW_OPEN;
+    if (rst_n !== 1'b1) begin
+      core_reset_overlap = 1'b1;
+    end
+  end
+
+  always @(posedge apb_presetn) begin
+    count_free_until = $realtime;
+    open_count_window();
+  end
+
+  // A core reset opens a window at its release only if it overlapped an APB reset, a write or a window
+  always @(negedge rst_n) begin
+    core_reset_overlap = count_free();
+  end
+
+  always @(posedge rst_n) begin
+    if (core_reset_overlap) begin
+      open_count_window();
+    end
+    core_reset_overlap = 1'b0;
+  end
 
   // Put check bits above and the quad number below, scrambled by them so that every context bit toggles
   function automatic logic [15:0] context_scramble(logic [15:0] check);
@@ -270,13 +337,16 @@
         ideal_woken.push_back(id);
       end
     end
-    if (counting) begin
-      count_quads++;
-      if (waits) begin
-        count_wait_max++;
-      end
+    if (count_sure()) begin
+      count_quads_min++;
       if (blockers > 0) begin
         count_wait_min++;
+      end
+    end
+    if (count_possible()) begin
+      count_quads_max++;
+      if (waits) begin
+        count_wait_max++;
       end
     end
     held++;
@@ -333,8 +403,11 @@
     released_next++;
     last_result_edge = edge_now;
     results_total++;
-    if (counting) begin
-      count_results++;
+    if (count_sure()) begin
+      count_results_min++;
+    end
+    if (count_possible()) begin
+      count_results_max++;
     end
     if (trace) begin
       note($sformatf("result quad %0d tag %0d mask %04x", id, tag, mask));
@@ -418,11 +491,14 @@
       st_count[port] = 0;
     end
     load_serving = loads_pushed;
-    count_quads = 0;
-    count_results = 0;
+    count_quads_min = 0;
+    count_quads_max = 0;
+    count_results_min = 0;
+    count_results_max = 0;
     count_wait_min = 0;
     count_wait_max = 0;
-    count_tiles = 0;
+    count_tiles_min = 0;
+    count_tiles_max = 0;
     error_expected = '0;
     model_forget_tile();
   endfunction

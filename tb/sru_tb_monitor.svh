@@ -447,8 +447,11 @@
     for (int port = 0; port < 4; port++) begin
       st_count[port] = 0;
     end
-    if (counting) begin
-      count_tiles++;
+    if (count_sure()) begin
+      count_tiles_min++;
+    end
+    if (count_possible()) begin
+      count_tiles_max++;
     end
     note($sformatf("tile %s accepted, %0d quads still to write back", tile_name(op), live_quads.size()));
   endfunction

@@ -6,7 +6,6 @@
   int walk_position = 0;
   int clear_number = 0;
   logic [31:0] last_clear_color = '0;
-  logic [31:0] control_value = 32'h1;
 
   // Wait on falling edges, clear of the sampling edge
   task automatic wait_edges(int count);
@@ -245,20 +244,25 @@
 
   // Register checks in a quiet block
   task automatic check_counters(string when);
-    logic [31:0] value;
-    apb_expect(ADDR_QUAD_COUNT, 32'(count_quads), '1, {when, ": QUAD_COUNT"});
-    apb_expect(ADDR_RESULT_COUNT, 32'(count_results), '1, {when, ": RESULT_COUNT"});
-    apb_expect(ADDR_TILE_COUNT, 32'(count_tiles), '1, {when, ": TILE_COUNT"});
-    apb_read(ADDR_WAIT_COUNT, value);
-    if (int'(value) < count_wait_min || int'(value) > count_wait_max) begin
-      if (count_wait_min == count_wait_max) begin
-        fail($sformatf("%s: WAIT_COUNT read %0d, expected %0d", when, value, count_wait_max));
-      end else begin
-        fail($sformatf("%s: WAIT_COUNT read %0d, expected %0d to %0d", when, value, count_wait_min, count_wait_max));
-      end
+    logic [31:0] value [4];
+    string expected [4];
+    logic [11:0] addr [4] = '{ADDR_QUAD_COUNT, ADDR_RESULT_COUNT, ADDR_WAIT_COUNT, ADDR_TILE_COUNT};
+    string name [4] = '{"QUAD_COUNT", "RESULT_COUNT", "WAIT_COUNT", "TILE_COUNT"};
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++) begin
+      apb_read(addr[index], value[index]);
+      check_counter_between(value[index], counter_min(addr[index]), counter_max(addr[index]), {when, ": ", name[index]});
+      expected[index] = count_range(counter_min(addr[index]), counter_max(addr[index]));
     end
-    note($sformatf("%s: counters match, %0d quads, %0d results, %0d waited, %0d tile commands", when, count_quads,
-                   count_results, value, count_tiles));
+    note($sformatf("%s: counters read %0d quads, %0d results, %0d waited, %0d tile commands, expected %s, %s, %s and %s", when,
+                   value[0], value[1], value[2], value[3], expected[0], expected[1], expected[2], expected[3]));
+  endtask
+
+  // Wait until COUNT_ENABLE has settled in the core, so that counts are exact again
+  task automatic wait_count_settled();
+    while (count_free()) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic check_idle_registers(string when);

@@ -483,6 +483,53 @@
     run_tile(OP_STORE);
   endtask
 
+  // COUNT_ENABLE through a short core reset, with traffic offered from the release on
+  task automatic count_enable_reset_trial(bit enable, int quads, int spacing, bit with_clear);
+    string what;
+    int expected_quads;
+
+    if (spacing > 1) begin
+      what = $sformatf("%0d quads %0d cycles apart", quads, spacing);
+    end else begin
+      what = $sformatf("%0d quads back to back", quads);
+    end
+    if (with_clear) begin
+      what = {what, " behind a tile clear"};
+    end
+    what = $sformatf("%s after a core reset with COUNT_ENABLE %0d", what, enable);
+    note({"reset_core: ", what});
+
+    // Set COUNT_ENABLE and let it settle, so that the reset below is a core reset alone
+    apb_write(ADDR_CONTROL, 32'(enable));
+    wait_count_settled();
+
+    // Queue the traffic during the reset, then offer it as rst_n rises
+    assert_core_reset();
+    if (with_clear) begin
+      push_tile(OP_CLEAR, next_clear_color());
+    end
+    /* verilator unroll_disable */
+    for (int index = 0; index < quads; index++) begin
+      void'(push_quad(walk_next(), 16'hFFFF, spacing - 1));
+    end
+    wait_edges(3);
+    release_core_reset_offering();
+    if (core_reset_edges != 3) begin
+      fail($sformatf("testbench: rst_n low for %0d rising clk edges, expected 3", core_reset_edges));
+    end
+
+    // Every event counted with COUNT_ENABLE 1, none with 0
+    wait_idle();
+    expected_quads = enable ? quads : 0;
+    if (!counter_exact(ADDR_QUAD_COUNT, expected_quads) || !counter_exact(ADDR_RESULT_COUNT, expected_quads) ||
+        !counter_exact(ADDR_TILE_COUNT, int'(enable && with_clear)) || !counter_exact(ADDR_WAIT_COUNT, 0)) begin
+      fail($sformatf("testbench: model counted %s quads, %s results, %s waited and %s tile commands for %s",
+                     count_range(count_quads_min, count_quads_max), count_range(count_results_min, count_results_max),
+                     count_range(count_wait_min, count_wait_max), count_range(count_tiles_min, count_tiles_max), what));
+    end
+    check_idle_registers(what);
+  endtask
+
   // Core reset alone in mid-traffic
   task automatic test_reset_core();
     logic [31:0] value;
@@ -580,23 +627,32 @@
     wait_idle();
     check_idle_registers("after the core reset during a load");
 
+    // Short core resets with COUNT_ENABLE held, at the shortest round trip
+    note("reset_core: COUNT_ENABLE held through 3-cycle core resets");
+    ready_mode = READY_HIGH;
+    shader_delay_min = 1;
+    shader_delay_max = 1;
+    count_enable_reset_trial(1'b0, 20, 8, 1'b1);
+    count_enable_reset_trial(1'b0, 30, 1, 1'b0);
+    count_enable_reset_trial(1'b1, 20, 8, 1'b1);
+    count_enable_reset_trial(1'b1, 30, 1, 1'b0);
+    ready_mode = READY_RANDOM;
+    shader_delay_min = 5;
+    shader_delay_max = 40;
+
     // CONTROL written in reset reaches the core when it leaves reset
     note("reset_core: COUNT_ENABLE cleared during a core reset");
     assert_core_reset();
     apb_write(ADDR_CONTROL, 32'h0);
-    control_value = 32'h0;
-    counting = 1'b0;
     wait_edges(10);
     release_core_reset();
-    wait_edges(80);
+    wait_count_settled();
     run_tile(OP_CLEAR, next_clear_color());
     push_random_traffic(200, 6, 20, 3, 0);
     wait_idle();
     check_idle_registers("after a core reset with COUNT_ENABLE 0");
     apb_write(ADDR_CONTROL, 32'h1);
-    control_value = 32'h1;
-    wait_edges(60);
-    counting = 1'b1;
+    wait_count_settled();
     push_random_traffic(200, 6, 20, 3, 0);
     wait_idle();
   endtask
@@ -658,10 +714,8 @@
     // COUNT_ENABLE, and CONTROL back to its reset value
     note("reset_apb: counters held while COUNT_ENABLE is 0");
     apb_write(ADDR_CONTROL, 32'h0);
-    control_value = 32'h0;
     apb_expect(ADDR_CONTROL, 32'h0, 32'h1, "CONTROL after writing 0");
-    wait_edges(60);
-    counting = 1'b0;
+    wait_count_settled();
     push_random_traffic(200, 6, 20, 3, 10);
     wait_idle();
     check_counters("with COUNT_ENABLE 0");
@@ -672,10 +726,8 @@
     repeat (3) @(posedge apb_pclk);
     #(3.1);
     release_apb_reset();
-    control_value = 32'h1;
     apb_expect(ADDR_CONTROL, 32'h1, 32'h1, "CONTROL after the APB reset");
-    wait_edges(60);
-    counting = 1'b1;
+    wait_count_settled();
     push_random_traffic(300, 6, 20, 3, 0);
     wait_idle();
     check_counters("after the APB reset restored COUNT_ENABLE");
@@ -685,15 +737,13 @@
     /* verilator unroll_disable */
     for (int offset = 0; offset < 6; offset++) begin
       apb_write(ADDR_CONTROL, 32'h0);
-      control_value = 32'h0;
       repeat (offset) @(posedge apb_pclk);
       #(3.1);
       assert_apb_reset();
       repeat (2) @(posedge apb_pclk);
       #(3.1);
       release_apb_reset();
-      control_value = 32'h1;
-      wait_edges(60);
+      wait_count_settled();
       push_random_traffic(20, 6, 20, 3, 0);
       wait_idle();
       check_counters($sformatf("after an APB reset %0d apb_pclk cycles after clearing COUNT_ENABLE", offset));
@@ -707,14 +757,12 @@
     #(3.1);
     release_apb_reset();
     apb_write(ADDR_CONTROL, 32'h0);
-    control_value = 32'h0;
-    wait_edges(60);
-    counting = 1'b0;
+    wait_count_settled();
     push_random_traffic(40, 6, 20, 3, 0);
     wait_idle();
     check_counters("with COUNT_ENABLE cleared right after an APB reset");
 
-    // CONTROL goes to the core only after the reset, so traffic during a long reset is not counted
+    // Traffic during the reset may be counted either way, and the counts after it must be exact again
     note("reset_apb: traffic during a long APB reset with COUNT_ENABLE cleared");
     @(posedge apb_pclk);
     #(3.1);
@@ -724,10 +772,8 @@
     @(posedge apb_pclk);
     #(3.1);
     release_apb_reset();
-    control_value = 32'h1;
-    wait_edges(60);
+    wait_count_settled();
     check_counters("after traffic during an APB reset");
-    counting = 1'b1;
     push_random_traffic(40, 6, 20, 3, 0);
     wait_idle();
     check_counters("after traffic during and after an APB reset");
@@ -742,11 +788,9 @@
     repeat (2) @(posedge apb_pclk);
     #(3.1);
     release_apb_reset();
-    control_value = 32'h1;
     wait_edges(20);
     release_core_reset();
-    wait_edges(80);
-    counting = 1'b1;
+    wait_count_settled();
     run_tile(OP_CLEAR, next_clear_color());
     push_random_traffic(60, 6, 20, 3, 0);
     wait_idle();
@@ -755,17 +799,15 @@
     note("reset_apb: COUNT_ENABLE cleared during a core reset, then an APB reset");
     assert_core_reset();
     apb_write(ADDR_CONTROL, 32'h0);
-    control_value = 32'h0;
     repeat (2) @(posedge apb_pclk);
     #(3.1);
     assert_apb_reset();
     repeat (2) @(posedge apb_pclk);
     #(3.1);
     release_apb_reset();
-    control_value = 32'h1;
     wait_edges(20);
     release_core_reset();
-    wait_edges(80);
+    wait_count_settled();
     run_tile(OP_CLEAR, next_clear_color());
     push_random_traffic(60, 6, 20, 3, 0);
     wait_idle();

@@ -125,10 +125,12 @@ module sru_status
   end
 
   // Take CONTROL from the APB clock domain
+  // The copy has no reset: CONTROL lives in the APB clock domain and a core
+  // reset alone does not change it, so neither does it change the copy. A
+  // transfer served in reset is taken as well. The APB side sends CONTROL
+  // after its own reset and whenever the core leaves reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_enable <= 1'b1;
-    end else if (control_pending) begin
+    if (control_pending) begin
       count_enable <= control_value;
     end
   end
