@@ -33,7 +33,7 @@ partitions are hardened on their own and placed as blocks at the top.
 ========== =============== ========== ========= ======== ===========================
 level      module          instances  estimate  measured role
 ========== =============== ========== ========= ======== ===========================
-top        ``sru``         1          12,000    20,865   quad table, intake, queue,
+top        ``sru``         1          12,000    20,884   quad table, intake, queue,
                                                          registers
 bank slice ``sru_slice``   4          19,000    10,374   a quarter of the tile
 router     ``sru_router``  1          22,000    29,133   pack and unpack crossbars
@@ -41,10 +41,9 @@ router     ``sru_router``  1          22,000    29,133   pack and unpack crossba
 
 The estimates are cells of the top's own logic and of one partition, and
 the measured figures are the placed cells of the final databases of the
-base revision (the slice of run 67, the router of run 68 and the top of run
-73, which repeat runs 40, 39 and 45), with scan, clock trees and repair
-cells. The block as built holds 91,494 placed cells, 91,511 with its 17
-register files, against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
+base revision (the slice of run 76, the router of run 77 and the top of run
+80), with scan, clock trees and repair cells. The block as built holds
+91,513 placed cells, 91,530 with its 17 register files, against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
 and every function present. The difference lies in the slice, which needs
 7,148 logic cells against its estimate of 19,000: the tile is held in its
 four register files, and its bypass, fast clear and merge logic is narrow.

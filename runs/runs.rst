@@ -867,3 +867,69 @@ run. The records explain each run.
      - 
      - 
      - Release bars on the base revision
+   * - 76
+     - sru_slice base
+     - c6af59d (the partitions' netlists are the same at a307ea0)
+     - synthesis to GDS from an empty build folder, whole sign-off: SIGNOFF PASS, 28 checks; run 67's figures again
+     - +11.1
+     - 0.0
+     - +7.1
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 10,374 cells
+     - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 77
+     - sru_router base
+     - c6af59d (the partitions' netlists are the same at a307ea0)
+     - synthesis to GDS from an empty build folder, whole sign-off: SIGNOFF PASS, 27 checks; run 68's figures again
+     - +0.04
+     - 0.0
+     - +5.1
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 29,133 cells
+     - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 78
+     - sru_slice short
+     - 421273d
+     - placement to GDS, whole sign-off: SIGNOFF PASS, 29 checks; run 69's figures again
+     - +10.5
+     - 0.0
+     - +8.0
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 10,568 cells
+     - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 79
+     - sru_router short
+     - 421273d
+     - placement to GDS, whole sign-off: SIGNOFF FAIL on slack, clocks and electrical; run 70's figures again
+     - -21.0
+     - 
+     - +3.7
+     - 0
+     - 0 routing
+     - 30,170 cells
+     - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 80
+     - sru base
+     - a307ea0
+     - synthesis to GDS from an empty build folder (Vt round 78 swaps, ECO round 1 kept), whole sign-off: SIGNOFF FAIL on electrical (slew at ``clkbuf_regfile_0/A`` and ``wire243/A``), open: ir; own checks fail flat timing and clock skew
+     - +6.5
+     - 0.0
+     - +4.4
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 20,884 cells
+     - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 81
+     - sru short
+     - a307ea0
+     - placement to global route on the views of runs 78 and 79; detailed routing had not ended when the session's runs stopped
+     - +25.1 (global route)
+     - 0.0
+     - +10.0 (global route)
+     - 0
+     - 
+     - 20,432 cells (global route)
+     - COUNT_ENABLE through a core reset, and flat hold at SS

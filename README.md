@@ -12,61 +12,71 @@ base's logic and every north, south and west pin where the base has it.
 
 ![Final top of the base revision (run 73), 462 x 96 um: the four slices and the router drawn as hatched outlines, the router under the north edge and the top's own logic under it](runs/pictures/sru_base_small.png)
 
-## Release 1.0
+## Release 1.0 and the current logic
 
-Release 1.0 is the commit that brings this section; its figures come from
-the flow of commit e09693b, whose later commits change documents and the
-prerequisites of `make signoff`'s steps and of the kept-pins check only.
-**The block is not signed off.** The release goes on from the best routed
-databases: the IR item is a fault of the sign-off tool, and the base's
-flat timing and the second revision's router each resisted three
-different attempts. Two weaknesses found in this pass have had no attempt
-yet and are open beside them: the second revision's flat timing and four
-mutants that survive the partitions' sign-off draws. Each stands in
+Release 1.0 was judged on the flow of commit e09693b (runs 73 to 75;
+records: Rebuild from an empty build folder at pinned thread counts,
+Release bars on the base revision). **The block is not signed off.** The
+IR item is a fault of the sign-off tool, and the base's flat timing and
+the second revision's router each resisted three different attempts; the
+second revision's flat timing and four mutants that survive the
+partitions' sign-off draws had no attempt yet. Each stands in
 `signoff/pending` or under Known weaknesses with its figure and cause.
 
-The release's figures come from final databases that `make` rebuilt from
-an empty build folder at the thread counts pinned in `flow/threads.mk`,
-over two sessions on one machine (runs 67 to 74; record: Rebuild from an
-empty build folder at pinned thread counts). Every stage gave the figures
-of the run that first made it again (runs 39, 40 and 45 in the base; 50,
-62 and 64 in the second revision), and the layout pictures drawn from the
-rebuilt final databases (`make pictures-final`) are byte for byte the
-committed ones. `make signoff` and `make signoff VARIANT=short` then ran
-every level's sign-off and every own check on them (runs 73 and 74), and
-`signoff run --release` ran on every level (run 75; record: Release bars
-on the base revision). `make handoff` wrote the views of both revisions
-from the same databases.
+Since then, commit a307ea0 has changed the top's logic: the core's copy
+of `COUNT_ENABLE` no longer takes a value from a core reset, so a core
+reset alone leaves counting as `CONTROL` holds it. The partitions' logic
+is unchanged. Commit 421273d makes `make check-flat-timing` judge hold at
+SS as well as at FF. Every level of both revisions was built again from an
+empty build folder with this logic (runs 76 to 81; record: COUNT_ENABLE
+through a core reset, and flat hold at SS). The partitions give release
+1.0's verdicts and figures again. The base top of the current logic
+routes clean and closes its ECO at setup +6.5 ps and hold +3.8 ps (20,884
+cells, SLVT 3.6%). Its sign-off passes 27 checks with setup +6.487 ps and
+hold +4.438 ps but fails the slew limit at two pins, and the IR check
+reads the tool row's single-node figures again. Flat timing misses setup
+by 35.1 ps at SS in func and hold by 9.9 ps at FF and 1.1 ps at SS in
+shift, each at partition inputs whose input delay is counted from a
+register clocked well before or after the partition's own register, and
+the top's flops spread 118.0 ps against the skew check's 94 ps. The second revision's top was still in detailed routing when
+this was written, so its verdicts are release 1.0's, on the earlier top
+logic.
 
-| level | base: `make signoff` (run 73) | base: release bars (run 75) | second revision: `make signoff` (run 74) | second revision: release bars (run 75) |
+| level | base: release 1.0 (`make signoff`, run 73; release bars, run 75) | base: current logic (runs 76, 77 and 80) | second revision: release 1.0 (run 74; run 75) | second revision: current logic (runs 78, 79 and 81) |
 |---|---|---|---|---|
-| bank slice | SIGNOFF PASS, 28 checks | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS |
-| sample router | SIGNOFF PASS, 27 checks | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, failed: slack, clocks, electrical | SIGNOFF FAIL: slack, clocks, electrical |
-| top | SIGNOFF OPEN, 29 checks passed, open: ir | SIGNOFF FAIL: ir | SIGNOFF FAIL, 29 checks passed, failed: ir, levels | SIGNOFF FAIL: ir, levels |
-| own checks | all pass but flat timing | | all pass but flat timing (setup -7.2 ps in func) and kept pins, whose pin list no rule built; with the rule (commit bc59e25) the kept-pins check passes alone | |
+| bank slice | SIGNOFF PASS, 28 checks; bars PASS | SIGNOFF PASS, 28 checks (run 76) | SIGNOFF PASS, 29 checks; bars PASS | SIGNOFF PASS, 29 checks (run 78) |
+| sample router | SIGNOFF PASS, 27 checks; bars PASS | SIGNOFF PASS, 27 checks (run 77) | SIGNOFF FAIL, 25 checks passed, failed: slack, clocks, electrical; bars FAIL | SIGNOFF FAIL on the same three checks (run 79) |
+| top | SIGNOFF OPEN, 29 checks passed, open: ir; bars FAIL: ir | SIGNOFF FAIL, 27 checks passed, failed: electrical (slew at 2 pins), open: ir (run 80) | SIGNOFF FAIL, 29 checks passed, failed: ir, levels; bars FAIL: ir, levels | not judged yet (run 81) |
+| own checks | all pass but flat timing (hold -0.6 ps at FF in shift; hold at SS not judged then) | fail flat timing (setup -35.1 ps at SS in func, hold -9.9 ps at FF and -1.1 ps at SS in shift) and clock skew (top flops 118.0 ps against 94 ps); utilization, Vt, four-state on the final netlists, scan shift of the top and IR spread (1.532%) pass; kept pins not run | all pass but flat timing (setup -7.2 ps in func) and kept pins, whose pin list no rule built; with the rule (commit bc59e25) the kept-pins check passes alone | not run yet |
 
 Closed:
 
 - The specification, interface, pipeline and integration notes (`doc/`),
   the reference model and the Murphi models (`make model`).
 - The RTL of every level, frozen at commit 766a13c but for the router's
-  output stage, which changed after it with run 26's report as the reason.
+  output stage, which changed after it with run 26's report as the reason,
+  and the top's copy of `COUNT_ENABLE`, which has no reset since commit
+  a307ea0.
 - The self-checking bench with its twelve runs, coverage at every level,
   the mutant runs, the four-state check on the RTL and on the final
   netlists of both revisions, and the scan shift simulation through every
   chain of every level's final netlist in both revisions.
 - Constraints of every level in both modes; synthesis, scan, floorplan,
   power grid, placement, clock tree, routing, ECO, fill and GDS of every
-  level in both revisions, every level routed with 0 violations.
+  level in both revisions for release 1.0, every level routed with 0
+  violations, and of every level but the second revision's top with the
+  current logic.
 - Sign-off of the base's bank slice and sample router, and of the second
   revision's bank slice, each SIGNOFF PASS also under the release bars.
-- The base top passes every check of its sign-off but the IR check, whose
+- Release 1.0's base top passes every check of its sign-off but the IR check, whose
   analysis puts each partition's current on one node; the project's own
   check with the current spread over the partitions' pin straps reads
   1.53% against 2.0%.
 - Cross-level clock skew, utilization, Vt mix and the kept pins of the
-  second revision (no kept pin moves; strip 22.656 um).
-- Hand-off views of every level in both revisions (`make handoff`).
+  second revision (no kept pin moves; strip 22.656 um) on release 1.0;
+  utilization and Vt mix on the base of the current logic.
+- Hand-off views of every level in both revisions (`make handoff`) from
+  release 1.0's final databases.
 
 Open, each with its figure and cause in `signoff/pending`:
 
@@ -75,11 +85,23 @@ Open, each with its figure and cause in `signoff/pending`:
   partition's whole current on one node at its centre; the row's reason
   starts with `tool:`, and `make check-ir-spread` stands in (1.53% base,
   1.28% second revision).
-- Flat timing across the levels (`make check-flat-timing`): hold -0.6 ps
-  at FF in shift on five tile inputs of `u_slice1`; three attempts in the
-  top's ECO each left a larger miss. In the second revision, setup -7.2 ps
-  at SS in func on 10 clock-gate enables of `u_slice2` fed by
-  `tile2_st_ready`, found by run 74 and not yet worked.
+- Flat timing across the levels (`make check-flat-timing`), on release
+  1.0's tops: hold -0.6 ps at FF in shift on five tile inputs of
+  `u_slice1`; three attempts in the top's ECO each left a larger miss. In
+  the second revision, setup -7.2 ps at SS in func on 10 clock-gate
+  enables of `u_slice2` fed by `tile2_st_ready`, found by run 74 and not
+  yet worked. Hold at SS was not judged in those runs; the check now
+  judges it.
+- The base top of the current logic (run 80): sign-off's slew limit at
+  `clkbuf_regfile_0/A` (0.42 ns at SS, the register files' clock buffer
+  hung 185 um away on `u_slice2`'s delay chain) and `wire243/A` (0.332
+  ns), and flat timing as above (setup -35.1 ps at SS in func from
+  `scan_in[25]` into `u_slice3`, hold -9.9 ps at FF and -1.1 ps at SS in
+  shift from `res_data` into `u_router`); no fix tried yet. The second
+  revision's top of the current logic (run 81) was still in detailed
+  routing and is not judged. The top's flops spread 118.0 ps in `make
+  check-clock-skew` against 94 ps, from two quad-table flops behind a
+  leaf split that the ECO added.
 - The second revision's sample router: setup -21.0 ps at SS on 18
   `rb_data` inputs, 16 scan-enable pins at 421 ps of slew against 320 ps
   and 7 clock pins at 69.4 ps against 60 ps at TT (run 62); two further
@@ -92,7 +114,9 @@ Open, each with its figure and cause in `signoff/pending`:
 
 Figures of the base come from runs 67, 68 and 73, those of the second
 revision from runs 69, 70 and 74; each repeats the recorded run named in
-parentheses. The run numbers refer to `runs/runs.rst`, which links each run's
+parentheses. The partitions' runs of the current logic (runs 76 to 79)
+give the same figures; the top rows are release 1.0's, on the earlier top
+logic. The run numbers refer to `runs/runs.rst`, which links each run's
 record.
 
 | target | figure | base | second revision |
@@ -104,10 +128,10 @@ record.
 | placed slack at SS | no worse than -47 ps | slice +5.5 ps, router -27.5 ps, top +0.3 ps | slice -1.7 ps, router -17.4 ps, top -0.6 ps |
 | clock, slice | 943 ps at SS with OCV, hold at FF | setup +11.1 ps, hold +7.1 ps (run 40) | setup +10.5 ps, hold +8.0 ps (run 50) |
 | clock, router | 943 ps at SS with OCV, hold at FF | setup +0.04 ps, hold +5.1 ps (run 39) | setup -21.0 ps, hold +3.7 ps (run 62) |
-| clock, top | 943 ps at SS with OCV, hold at FF | setup +6.3 ps, hold +2.2 ps (run 45); flat: hold -0.6 ps in shift, all else met | setup +11.0 ps, hold +0.4 ps (run 64); flat: setup -7.2 ps in func at 10 clock-gate enables in `u_slice2` fed by `tile2_st_ready`, all else met |
+| clock, top | 943 ps at SS with OCV, hold at FF | setup +6.3 ps, hold +2.2 ps (run 45); flat: hold -0.6 ps in shift, all else met, hold at SS not judged. Current logic (run 80): ECO setup +6.5 ps, hold +3.8 ps; flat: setup -35.1 ps at SS in func, hold -9.9 ps at FF and -1.1 ps at SS in shift | setup +11.0 ps, hold +0.4 ps (run 64); flat: setup -7.2 ps in func at 10 clock-gate enables in `u_slice2` fed by `tile2_st_ready`, all else met |
 | utilization at floorplan | 50% (55% in the second revision) | slice 50.0%, router 52.0% | slice 55.0%, router 55.0% |
 | Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5%, top 3.5% | slice 0.0%, router 0.7%, top 2.6% |
-| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,511 in the final databases (slice 10,374 each, router 29,133, top 20,865, 17 register files) | 93,295 (slice 10,568 each, router 30,170, top 20,836, 17 register files), from the base's netlist with more repair cells at 55% |
+| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,511 in release 1.0's final databases (slice 10,374 each, router 29,133, top 20,865, 17 register files); 91,530 with the current logic's top of 20,884 (run 80) | 93,295 (slice 10,568 each, router 30,170, top 20,836, 17 register files), from the base's netlist with more repair cells at 55% |
 | outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | 42,177 um2 (439.344 x 96 um) |
 | static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%; top 1.53% in `make check-ir-spread`, sign-off 3.73% (tool row) | slice 0.70%, router 0.56%; top 1.28% in `make check-ir-spread`, sign-off 2.83% (tool row) |
 | layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | the same |
@@ -140,9 +164,14 @@ partitions).
 
 Each picture is drawn from a final database by `make pictures-final`
 (`flow/lib/picture.py`); the rebuilt databases of runs 67 to 74 give these
-files byte for byte.
+files byte for byte. The partitions' final databases of runs 76 to 79 are
+the same layouts; the base top of the current logic (run 80) has a
+picture of its own, and the other two tops drawn here are release 1.0's,
+on the earlier top logic.
 
 ![Final top of the base revision (runs 45 and 73): the partitions drawn as outlines, the router under the north edge and the top's own logic under it, with the slices' register files against their outer edges](runs/pictures/sru_base_routed.png)
+
+![Final top of the base revision with the current logic (run 80), 462 x 96 um, drawn by make pictures-final from its final database](runs/pictures/sru_base_current.png)
 
 ![Final bank slice (runs 40 and 67), 126 x 43.2 um, its four register files against the north edge from 11 um](runs/pictures/sru_slice_base_routed.png)
 
