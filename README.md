@@ -29,7 +29,8 @@ reset alone leaves counting as `CONTROL` holds it. The partitions' logic
 is unchanged. Commit 421273d makes `make check-flat-timing` judge hold at
 SS as well as at FF. Every level of both revisions was built again from an
 empty build folder with this logic (runs 76 to 81; record: COUNT_ENABLE
-through a core reset, and flat hold at SS). The partitions give release
+through a core reset, and flat hold at SS), and all but the second
+revision's top reached GDS. The partitions give release
 1.0's verdicts and figures again. The base top of the current logic
 routes clean and closes its ECO at setup +6.5 ps and hold +3.8 ps (20,884
 cells, SLVT 3.6%). Its sign-off passes 27 checks with setup +6.487 ps and
@@ -38,15 +39,15 @@ reads the tool row's single-node figures again. Flat timing misses setup
 by 35.1 ps at SS in func and hold by 9.9 ps at FF and 1.1 ps at SS in
 shift, each at partition inputs whose input delay is counted from a
 register clocked well before or after the partition's own register, and
-the top's flops spread 118.0 ps against the skew check's 94 ps. The second revision's top was still in detailed routing when
-this was written, so its verdicts are release 1.0's, on the earlier top
+the top's flops spread 118.0 ps against the skew check's 94 ps. The
+second revision's top was still in detailed routing when this was written, so its verdicts are release 1.0's, on the earlier top
 logic.
 
 | level | base: release 1.0 (`make signoff`, run 73; release bars, run 75) | base: current logic (runs 76, 77 and 80) | second revision: release 1.0 (run 74; run 75) | second revision: current logic (runs 78, 79 and 81) |
 |---|---|---|---|---|
 | bank slice | SIGNOFF PASS, 28 checks; bars PASS | SIGNOFF PASS, 28 checks (run 76) | SIGNOFF PASS, 29 checks; bars PASS | SIGNOFF PASS, 29 checks (run 78) |
 | sample router | SIGNOFF PASS, 27 checks; bars PASS | SIGNOFF PASS, 27 checks (run 77) | SIGNOFF FAIL, 25 checks passed, failed: slack, clocks, electrical; bars FAIL | SIGNOFF FAIL on the same three checks (run 79) |
-| top | SIGNOFF OPEN, 29 checks passed, open: ir; bars FAIL: ir | SIGNOFF FAIL, 27 checks passed, failed: electrical (slew at 2 pins), open: ir (run 80) | SIGNOFF FAIL, 29 checks passed, failed: ir, levels; bars FAIL: ir, levels | not judged yet (run 81) |
+| top | SIGNOFF OPEN, 29 checks passed, open: ir; bars FAIL: ir | SIGNOFF FAIL, 27 checks passed, failed: electrical (slew at 2 pins, now a row of `signoff/pending`), open: ir (run 80) | SIGNOFF FAIL, 29 checks passed, failed: ir, levels; bars FAIL: ir, levels | not judged yet (run 81) |
 | own checks | all pass but flat timing (hold -0.6 ps at FF in shift; hold at SS not judged then) | fail flat timing (setup -35.1 ps at SS in func, hold -9.9 ps at FF and -1.1 ps at SS in shift) and clock skew (top flops 118.0 ps against 94 ps); utilization, Vt, four-state on the final netlists, scan shift of the top and IR spread (1.532%) pass; kept pins not run | all pass but flat timing (setup -7.2 ps in func) and kept pins, whose pin list no rule built; with the rule (commit bc59e25) the kept-pins check passes alone | not run yet |
 
 Closed:
