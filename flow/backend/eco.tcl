@@ -331,7 +331,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set incremental_open 0
   if {$round == 1 && $level eq "sru"} {
     balance_partitions_final
+    rehang_far_macro_clocks 30.0
+    upsize_slow_clock_leaves 60.0
     split_slow_clock_leaves 60.0
+    upsize_slow_drivers 260.0
   }
 
   # Edits that a level or revision asks for by setting their limits
