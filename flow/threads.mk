@@ -2,15 +2,16 @@
 #
 # Placement, routing and repair repeat exactly only at a fixed thread
 # count, so each level's stages run at the count of the runs whose figures
-# the documents give (runs 40, 39 and 45 in the base, 50, 62 and 64 in the
+# the documents give (runs 82, 83 and 84 in the base, 50, 62 and 64 in the
 # second revision). A stage not named here runs at its level's count. A
 # FLOW_THREADS given on make's command line runs every stage at that count
 # instead, as the checks of 'make test' do.
 THREADS_sru_slice_base := 7
 THREADS_sru_router_base := 8
 THREADS_sru_base := 8
-THREADS_sru_base_5_eco := 11
-THREADS_sru_base_6_final := 11
+THREADS_sru_base_5_route := 13
+THREADS_sru_base_5_eco := 13
+THREADS_sru_base_6_final := 13
 THREADS_sru_slice_short := 4
 THREADS_sru_router_short := 4
 THREADS_sru_router_short_5_route := 8
