@@ -245,17 +245,18 @@ second revision         the slice, placed with the base's chains, gives SIGNOFF
                         as in the base, and on the router's level alone
                         (run 64: setup +11.0 ps, hold +0.4 ps); its final
                         die keeps every kept pin
-current top             the top of the current logic (``COUNT_ENABLE``
-                        without a reset, run 80) routes clean with setup
-                        +6.5 ps and hold +3.8 ps, and misses the slew limit
-                        at ``clkbuf_regfile_0/A`` (0.42 ns at SS, the
-                        register files' clock hung 185 um away on
-                        ``u_slice2``'s delay chain) and ``wire243/A``
-                        (0.332 ns); its flat timing misses setup by 35.1 ps
-                        at SS in func (``scan_in[25]`` into ``u_slice3``)
-                        and hold by 9.9 ps at FF and 1.1 ps at SS in shift
-                        (``res_data`` into ``u_router``); its flops spread
-                        118.0 ps against the skew check's 94 ps
+current top             the base top of the current logic (``COUNT_ENABLE``
+                        without a reset, run 84) routes clean with setup
+                        +0.9 ps and hold +5.0 ps in its ECO, meets the slew
+                        limit and the skew check (93.5 ps against 94), and
+                        misses flat timing: setup by 28.8 ps at SS in func
+                        (``scan_in`` into scan inputs of ``u_slice3`` and
+                        ``u_router``) and hold by 10.7 ps at FF and 6.2 ps
+                        at SS in shift (``res_data`` into ``u_router``),
+                        each port's delay counted from a partition's
+                        register near the flat design's mean clock arrival;
+                        the second revision's top of the current logic has
+                        not been built to GDS
 short flat timing       second revision: setup -7.2 ps at SS in func (TNS
                         -38.4 ps) on 10 clock-gate enables of ``u_slice2``'s tile output,
                         fed by ``tile2_st_ready`` (run 74); the other modes

@@ -33,7 +33,7 @@ partitions are hardened on their own and placed as blocks at the top.
 ========== =============== ========== ========= ======== ===========================
 level      module          instances  estimate  measured role
 ========== =============== ========== ========= ======== ===========================
-top        ``sru``         1          12,000    20,884   quad table, intake, queue,
+top        ``sru``         1          12,000    20,883   quad table, intake, queue,
                                                          registers
 bank slice ``sru_slice``   4          19,000    10,374   a quarter of the tile
 router     ``sru_router``  1          22,000    29,133   pack and unpack crossbars
@@ -41,9 +41,9 @@ router     ``sru_router``  1          22,000    29,133   pack and unpack crossba
 
 The estimates are cells of the top's own logic and of one partition, and
 the measured figures are the placed cells of the final databases of the
-base revision (the slice of run 76, the router of run 77 and the top of run
-80), with scan, clock trees and repair cells. The block as built holds
-91,513 placed cells, 91,530 with its 17 register files, against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
+base revision (the slice of run 82, the router of run 83 and the top of run
+84), with scan, clock trees and repair cells. The block as built holds
+91,512 placed cells, 91,529 with its 17 register files, against the plan's 110,000, with ``QUAD_TABLE_DEPTH`` at its upper bound of 64
 and every function present. The difference lies in the slice, which needs
 7,148 logic cells against its estimate of 19,000: the tile is held in its
 four register files, and its bypass, fast clear and merge logic is narrow.
@@ -376,21 +376,16 @@ Base revision as built
 
 The base die is 462.0 x 96.0 um (44,352 um2). Utilization is counted as in
 the floorplan rule, from the scan-inserted netlist at the floorplan stage
-(``make check-utilization``; the slice on the databases of commit b16c6f6,
-the router on those of run 26). The router's figures predate its ``regw``
-output buffer and will be measured again.
+(``make check-utilization`` on the databases of runs 82 and 83).
 
 =============== ================ ============ ============= ============
 level           die (um)         core (um2)   cells (um2)   utilization
 =============== ================ ============ ============= ============
 ``sru_slice``   126.0 x 43.2     5,079        1,415 + 1,124 50.0%
-``sru_router``  187.9 x 50.22    8,727        4,538         52.0%
+``sru_router``  187.9 x 50.22    8,727        4,304         49.3%
 =============== ================ ============ ============= ============
 
-The slice's cell area includes its four register files (1,124 um2). The
-router's cells grew by 178 um2 with the queue and output-select changes
-that followed its first clock tree, after its outline had been fitted to
-50%.
+The slice's cell area includes its four register files (1,124 um2).
 
 RTL freeze
 ----------

@@ -933,3 +933,36 @@ run. The records explain each run.
      - 
      - 20,432 cells (global route)
      - COUNT_ENABLE through a core reset, and flat hold at SS
+   * - 82
+     - sru_slice base
+     - 75a2402
+     - synthesis to GDS from an empty build folder, whole sign-off with its figures recorded: SIGNOFF PASS, 27 checks passed, record not applicable; run 76's figures again
+     - +11.1
+     - 0.0
+     - +7.1
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 10,374 cells
+     - Top ECO: register-file clock feed, stronger leaf and drivers
+   * - 83
+     - sru_router base
+     - 75a2402
+     - synthesis to GDS from an empty build folder, whole sign-off with its figures recorded: SIGNOFF PASS, 26 checks passed, record not applicable; run 77's figures again
+     - +0.04
+     - 0.0
+     - +5.1
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 29,133 cells
+     - Top ECO: register-file clock feed, stronger leaf and drivers
+   * - 84
+     - sru base
+     - 75a2402
+     - synthesis to GDS from an empty build folder (route, ECO and finish at 13 threads; Vt round 78 swaps, ECO round 1 kept), whole sign-off: SIGNOFF OPEN, 28 checks passed, open: ir (tool row), after the stale row for the slew misses was removed from signoff/pending; own checks: flat timing fails, clock skew and the rest pass
+     - +0.9
+     - 0.0
+     - +5.0
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 20,883 cells
+     - Top ECO: register-file clock feed, stronger leaf and drivers

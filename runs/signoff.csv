@@ -4,19 +4,19 @@ sru-base,bench_free_quad_latency,9
 sru-base,bench_quads_per_kcycle,1000
 sru-base,bench_window_end_ns,4252
 sru-base,bench_window_start_ns,480
-sru-base,cell_area_um2,3127.18
+sru-base,cell_area_um2,3128.08
 sru-base,core_area_um2,43079.6
 sru-base,die_area_um2,44352
 sru-base,excepted_endpoints,6545
 sru-base,exceptions,17
-sru-base,hold_slack_ns,0.004438
+sru-base,hold_slack_ns,0.004983
 sru-base,max_delays_ns,12.829
 sru-base,period_ns,0.943
-sru-base,power_mw,210.085
-sru-base,setup_slack_ns,0.006487
+sru-base,power_mw,210.061
+sru-base,setup_slack_ns,0.00093
 sru-base,synth_cells,15439
 sru-base,timed_endpoints,19529
-sru-base,wire_length_um,347558
+sru-base,wire_length_um,347328
 sru-short,bench_cycles,5760
 sru-short,bench_free_quad_latency,9
 sru-short,bench_quads_per_kcycle,1000

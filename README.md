@@ -30,25 +30,33 @@ is unchanged. Commit 421273d makes `make check-flat-timing` judge hold at
 SS as well as at FF. Every level of both revisions was built again from an
 empty build folder with this logic (runs 76 to 81; record: COUNT_ENABLE
 through a core reset, and flat hold at SS), and all but the second
-revision's top reached GDS. The partitions give release
-1.0's verdicts and figures again. The base top of the current logic
-routes clean and closes its ECO at setup +6.5 ps and hold +3.8 ps (20,884
-cells, SLVT 3.6%). Its sign-off passes 27 checks with setup +6.487 ps and
-hold +4.438 ps but fails the slew limit at two pins, and the IR check
-reads the tool row's single-node figures again. Flat timing misses setup
-by 35.1 ps at SS in func and hold by 9.9 ps at FF and 1.1 ps at SS in
-shift, each at partition inputs whose input delay is counted from a
-register clocked well before or after the partition's own register, and
-the top's flops spread 118.0 ps against the skew check's 94 ps. The
-second revision's top was still in detailed routing when this was written, so its verdicts are release 1.0's, on the earlier top
-logic.
+revision's top reached GDS; that base top failed the slew limit at two
+pins and the skew check. Commit 75a2402 then added three edits to the
+first round of the top's ECO: a register-file clock buffer fed from far
+away is fed from a near net of the tree, a slow leaf clock buffer is made
+stronger before any of its flops is split off, and a buffer that drives a
+pin over 260 ps is made stronger. The base was built again from an empty
+build folder with them (runs 82 to 84; record: Top ECO: register-file
+clock feed, stronger leaf and drivers). Its partitions give release 1.0's
+figures again. Its top routes clean and closes its ECO at setup +0.9 ps
+and hold +5.0 ps (20,883 cells, SLVT 3.6%); its sign-off passes 28 checks with setup +0.930 ps and hold +4.983 ps,
+the slew limit included, and is open on the IR check alone, whose tool row
+reads the same single-node figures again (SIGNOFF OPEN, as release 1.0).
+Its flops spread 93.5 ps, within the skew check's 94 ps. Flat timing
+misses setup by 28.8 ps at SS in func and hold by 10.7 ps at FF and 6.2 ps
+at SS in shift, each at partition inputs whose input delay is counted from
+the register nearest the mean clock arrival of all flops of the flat
+design, which is clocked well before or after the partition's own
+register. The second revision was not built again with the new edits, and
+its top of the current logic (run 81) has not reached GDS, so its
+verdicts are release 1.0's, on the earlier top logic.
 
-| level | base: release 1.0 (`make signoff`, run 73; release bars, run 75) | base: current logic (runs 76, 77 and 80) | second revision: release 1.0 (run 74; run 75) | second revision: current logic (runs 78, 79 and 81) |
+| level | base: release 1.0 (`make signoff`, run 73; release bars, run 75) | base: current logic (runs 82, 83 and 84) | second revision: release 1.0 (run 74; run 75) | second revision: current logic (runs 78, 79 and 81) |
 |---|---|---|---|---|
-| bank slice | SIGNOFF PASS, 28 checks; bars PASS | SIGNOFF PASS, 28 checks (run 76) | SIGNOFF PASS, 29 checks; bars PASS | SIGNOFF PASS, 29 checks (run 78) |
-| sample router | SIGNOFF PASS, 27 checks; bars PASS | SIGNOFF PASS, 27 checks (run 77) | SIGNOFF FAIL, 25 checks passed, failed: slack, clocks, electrical; bars FAIL | SIGNOFF FAIL on the same three checks (run 79) |
-| top | SIGNOFF OPEN, 29 checks passed, open: ir; bars FAIL: ir | SIGNOFF FAIL, 27 checks passed, failed: electrical (slew at 2 pins, now a row of `signoff/pending`), open: ir (run 80) | SIGNOFF FAIL, 29 checks passed, failed: ir, levels; bars FAIL: ir, levels | not judged yet (run 81) |
-| own checks | all pass but flat timing (hold -0.6 ps at FF in shift; hold at SS not judged then) | fail flat timing (setup -35.1 ps at SS in func, hold -9.9 ps at FF and -1.1 ps at SS in shift) and clock skew (top flops 118.0 ps against 94 ps); utilization, Vt, four-state on the final netlists, scan shift of the top and IR spread (1.532%) pass; kept pins not run | all pass but flat timing (setup -7.2 ps in func) and kept pins, whose pin list no rule built; with the rule (commit bc59e25) the kept-pins check passes alone | not run yet |
+| bank slice | SIGNOFF PASS, 28 checks; bars PASS | SIGNOFF PASS, 27 checks passed, figures recorded (run 82) | SIGNOFF PASS, 29 checks; bars PASS | SIGNOFF PASS, 29 checks (run 78) |
+| sample router | SIGNOFF PASS, 27 checks; bars PASS | SIGNOFF PASS, 26 checks passed, figures recorded (run 83) | SIGNOFF FAIL, 25 checks passed, failed: slack, clocks, electrical; bars FAIL | SIGNOFF FAIL on the same three checks (run 79) |
+| top | SIGNOFF OPEN, 29 checks passed, open: ir; bars FAIL: ir | SIGNOFF OPEN, 28 checks passed, open: ir (run 84) | SIGNOFF FAIL, 29 checks passed, failed: ir, levels; bars FAIL: ir, levels | not judged yet (run 81) |
+| own checks | all pass but flat timing (hold -0.6 ps at FF in shift; hold at SS not judged then) | fail flat timing (setup -28.8 ps at SS in func, hold -10.7 ps at FF and -6.2 ps at SS in shift); clock skew (top flops 93.5 ps against 94 ps), utilization, Vt, four-state on the final netlists, scan shift of every level and IR spread (1.532%) pass; kept pins not run (nothing to compare in the base) | all pass but flat timing (setup -7.2 ps in func) and kept pins, whose pin list no rule built; with the rule (commit bc59e25) the kept-pins check passes alone | not run yet |
 
 Closed:
 
@@ -75,7 +83,10 @@ Closed:
   1.53% against 2.0%.
 - Cross-level clock skew, utilization, Vt mix and the kept pins of the
   second revision (no kept pin moves; strip 22.656 um) on release 1.0;
-  utilization and Vt mix on the base of the current logic.
+  utilization, Vt mix and cross-level clock skew (top flops 93.5 ps
+  against 94 ps) on the base of the current logic (run 84), whose top
+  also passes sign-off's electrical check since the ECO edits of commit
+  75a2402.
 - Hand-off views of every level in both revisions (`make handoff`) from
   release 1.0's final databases.
 
@@ -86,23 +97,20 @@ Open, each with its figure and cause in `signoff/pending`:
   partition's whole current on one node at its centre; the row's reason
   starts with `tool:`, and `make check-ir-spread` stands in (1.53% base,
   1.28% second revision).
-- Flat timing across the levels (`make check-flat-timing`), on release
+- Flat timing across the levels (`make check-flat-timing`). On release
   1.0's tops: hold -0.6 ps at FF in shift on five tile inputs of
-  `u_slice1`; three attempts in the top's ECO each left a larger miss. In
-  the second revision, setup -7.2 ps at SS in func on 10 clock-gate
-  enables of `u_slice2` fed by `tile2_st_ready`, found by run 74 and not
-  yet worked. Hold at SS was not judged in those runs; the check now
-  judges it.
-- The base top of the current logic (run 80): sign-off's slew limit at
-  `clkbuf_regfile_0/A` (0.42 ns at SS, the register files' clock buffer
-  hung 185 um away on `u_slice2`'s delay chain) and `wire243/A` (0.332
-  ns), and flat timing as above (setup -35.1 ps at SS in func from
-  `scan_in[25]` into `u_slice3`, hold -9.9 ps at FF and -1.1 ps at SS in
-  shift from `res_data` into `u_router`); no fix tried yet. The second
-  revision's top of the current logic (run 81) was still in detailed
-  routing and is not judged. The top's flops spread 118.0 ps in `make
-  check-clock-skew` against 94 ps, from two quad-table flops behind a
-  leaf split that the ECO added.
+  `u_slice1`, where three attempts in the top's ECO each left a larger
+  miss; in the second revision, setup -7.2 ps at SS in func on 10
+  clock-gate enables of `u_slice2` fed by `tile2_st_ready` (run 74); hold
+  at SS was not judged in those runs. On the base top of the current logic
+  (run 84), with hold judged at both corners: setup -28.8 ps at SS in func
+  (`scan_in` into the scan inputs of `u_slice3` and `u_router`), hold
+  -10.7 ps at FF and -6.2 ps at SS in shift (`res_data` into `u_router`);
+  no fix tried on this layout. The second revision's top of the current
+  logic has not been built, so its flat timing is not measured.
+- The second revision's top of the current logic: its routing (run 81)
+  had not ended when that session's runs stopped, and it was not built
+  again with the ECO edits of commit 75a2402.
 - The second revision's sample router: setup -21.0 ps at SS on 18
   `rb_data` inputs, 16 scan-enable pins at 421 ps of slew against 320 ps
   and 7 clock pins at 69.4 ps against 60 ps at TT (run 62); two further
@@ -115,9 +123,10 @@ Open, each with its figure and cause in `signoff/pending`:
 
 Figures of the base come from runs 67, 68 and 73, those of the second
 revision from runs 69, 70 and 74; each repeats the recorded run named in
-parentheses. The partitions' runs of the current logic (runs 76 to 79)
-give the same figures; the top rows are release 1.0's, on the earlier top
-logic. The run numbers refer to `runs/runs.rst`, which links each run's
+parentheses. The partitions' runs of the current logic (runs 76 to 79,
+82 and 83) give the same figures; the top's figures are release 1.0's, on
+the earlier top logic, with the base top of the current logic (run 84)
+named beside them. The run numbers refer to `runs/runs.rst`, which links each run's
 record.
 
 | target | figure | base | second revision |
@@ -129,10 +138,10 @@ record.
 | placed slack at SS | no worse than -47 ps | slice +5.5 ps, router -27.5 ps, top +0.3 ps | slice -1.7 ps, router -17.4 ps, top -0.6 ps |
 | clock, slice | 943 ps at SS with OCV, hold at FF | setup +11.1 ps, hold +7.1 ps (run 40) | setup +10.5 ps, hold +8.0 ps (run 50) |
 | clock, router | 943 ps at SS with OCV, hold at FF | setup +0.04 ps, hold +5.1 ps (run 39) | setup -21.0 ps, hold +3.7 ps (run 62) |
-| clock, top | 943 ps at SS with OCV, hold at FF | setup +6.3 ps, hold +2.2 ps (run 45); flat: hold -0.6 ps in shift, all else met, hold at SS not judged. Current logic (run 80): ECO setup +6.5 ps, hold +3.8 ps; flat: setup -35.1 ps at SS in func, hold -9.9 ps at FF and -1.1 ps at SS in shift | setup +11.0 ps, hold +0.4 ps (run 64); flat: setup -7.2 ps in func at 10 clock-gate enables in `u_slice2` fed by `tile2_st_ready`, all else met |
-| utilization at floorplan | 50% (55% in the second revision) | slice 50.0%, router 52.0% | slice 55.0%, router 55.0% |
-| Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5%, top 3.5% | slice 0.0%, router 0.7%, top 2.6% |
-| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,511 in release 1.0's final databases (slice 10,374 each, router 29,133, top 20,865, 17 register files); 91,530 with the current logic's top of 20,884 (run 80) | 93,295 (slice 10,568 each, router 30,170, top 20,836, 17 register files), from the base's netlist with more repair cells at 55% |
+| clock, top | 943 ps at SS with OCV, hold at FF | setup +6.3 ps, hold +2.2 ps (run 45); flat: hold -0.6 ps in shift, all else met, hold at SS not judged. Current logic (run 84): ECO setup +0.9 ps, hold +5.0 ps; sign-off setup +0.930 ps, hold +4.983 ps; flat: setup -28.8 ps at SS in func, hold -10.7 ps at FF and -6.2 ps at SS in shift | setup +11.0 ps, hold +0.4 ps (run 64); flat: setup -7.2 ps in func at 10 clock-gate enables in `u_slice2` fed by `tile2_st_ready`, all else met |
+| utilization at floorplan | 50% (55% in the second revision) | slice 50.0%, router 49.3% (`make check-utilization`, run 84) | slice 55.0%, router 55.0% |
+| Vt mix | SLVT at most 25% of cells | slice 0.2%, router 0.5%, top 3.5% (3.6% with the current logic, run 84) | slice 0.0%, router 0.7%, top 2.6% |
+| size | about 110,000 placed cells in the plan, corrected to about 91,000 measured (the slice needs 7,148 logic cells against its estimate of 19,000, since its tile is held in its register files) | 91,511 in release 1.0's final databases (slice 10,374 each, router 29,133, top 20,865, 17 register files); 91,529 with the current logic's top of 20,883 (run 84) | 93,295 (slice 10,568 each, router 30,170, top 20,836, 17 register files), from the base's netlist with more repair cells at 55% |
 | outline | die at most 44,352 um2 (462 x 96 um) | 44,352 um2 | 42,177 um2 (439.344 x 96 um) |
 | static IR drop | 1.0% a partition, 2.0% at the top | slice 0.70%, router 0.44%; top 1.53% in `make check-ir-spread`, sign-off 3.73% (tool row) | slice 0.70%, router 0.56%; top 1.28% in `make check-ir-spread`, sign-off 2.83% (tool row) |
 | layers | partitions to M6, top to M7 | every level routed with 0 violations, DRC and LVS clean in sign-off | the same |
@@ -140,7 +149,7 @@ record.
 
 ## Known weaknesses
 
-In the top's ECO, slew repair stops at once with RSZ-0074 (a net, `net2047`, whose global route reaches one of its two pins) in every round of runs 45 to 55, 73 and 74, so the top's ECO repairs no slew; its rounds read no slew violation before that in run 45, and sign-off's electrical check passes on run 45. Four mutants survive the bench in the top's sign-off draw (run 73), and in each the
+In the top's ECO, slew repair stops at once with RSZ-0074 (a net, `net2047`, whose global route reaches one of its two pins) in every round of runs 45 to 55, 73, 74, 80 and 84, so `repair_design` repairs no slew at the top. Since commit 75a2402 the first round makes the buffer or inverter that drives a pin over 260 ps at SS stronger instead; a pin driven by another kind of cell is only reported (14 quad-table flops at 263 to 303 ps in run 84, under sign-off's 320 ps), and sign-off's electrical check passes on run 84. Four mutants survive the bench in the top's sign-off draw (run 73), and in each the
 specification leaves the changed behaviour free (round-robin order among
 ready entries, a repeated send of `CONTROL` after an APB reset, a
 register-file write enable with an empty mask, and a router word's clock
@@ -165,14 +174,14 @@ partitions).
 
 Each picture is drawn from a final database by `make pictures-final`
 (`flow/lib/picture.py`); the rebuilt databases of runs 67 to 74 give these
-files byte for byte. The partitions' final databases of runs 76 to 79 are
-the same layouts; the base top of the current logic (run 80) has a
-picture of its own, and the other two tops drawn here are release 1.0's,
-on the earlier top logic.
+files byte for byte. The partitions' final databases of runs 76 to 79, 82
+and 83 are the same layouts; the base top of the current logic (run 84)
+has a picture of its own, and the other two tops drawn here are release
+1.0's, on the earlier top logic.
 
 ![Final top of the base revision (runs 45 and 73): the partitions drawn as outlines, the router under the north edge and the top's own logic under it, with the slices' register files against their outer edges](runs/pictures/sru_base_routed.png)
 
-![Final top of the base revision with the current logic (run 80), 462 x 96 um, drawn by make pictures-final from its final database](runs/pictures/sru_base_current.png)
+![Final top of the base revision with the current logic (run 84), 462 x 96 um, drawn by make pictures-final from its final database](runs/pictures/sru_base_current.png)
 
 ![Final bank slice (runs 40 and 67), 126 x 43.2 um, its four register files against the north edge from 11 um](runs/pictures/sru_slice_base_routed.png)
 
