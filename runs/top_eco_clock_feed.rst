@@ -188,16 +188,17 @@ the register whose clock arrival is nearest the mean of the flops timed
 partition's, far from the capturing register's own arrival. No fix was
 tried on this layout; the misses stand in ``signoff/pending``.
 
-Against run 80, the edits mended both slew misses and the skew miss, at
-the cost of 5.6 ps of the top's setup slack; flat setup in func is 6.3 ps
-better and flat hold in shift 0.8 ps worse at FF and 5.1 ps worse at SS.
+Against run 80, both slew misses and the skew miss are gone; the top's
+sign-off setup slack is 5.6 ps lower (not traced to one edit), flat setup
+in func is 6.3 ps better, and flat hold in shift is 0.8 ps worse at FF and
+5.1 ps worse at SS.
 
 Not done
 --------
 
 The second revision was not built again: its router alone takes about
-2.5 hours and its top about 4 hours after it, which did not fit beside the
-base in the session's time. Its verdicts stay those of runs 78, 79 and 81
+2.5 hours and its top about 4 hours after it, more than the time left
+beside the base's runs. Its verdicts stay those of runs 78, 79 and 81
 (the top of the current logic not judged), and its flat timing on the
 current logic is not measured. The three new edits run in the second
 revision's top as well, since it uses the same ECO script. No script of an
