@@ -147,18 +147,6 @@ proc eco_setup_repair {margin} {
   set_dont_use $flops
 }
 
-# Hold repair as repair_hold does it, where a level asks that no hold cell
-# leave a path less setup slack than setup_margin (ps)
-proc eco_repair_hold {margin percent setup_margin} {
-  if {[info exists ::hold_delay_cells]} {
-    unset_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
-  }
-  repair repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $percent
-  if {[info exists ::hold_delay_cells]} {
-    set_dont_use [get_lib_cells [lmap cell $::hold_delay_cells {string cat */ $cell}]]
-  }
-}
-
 # Worst setup slack in ps over both corners
 proc eco_setup_slack {} {
   return [expr {min([lindex [corner_slack slow max] 2], [lindex [corner_slack fast max] 2])}]
@@ -337,29 +325,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     upsize_slow_drivers 260.0
   }
 
-  # Edits that a level or revision asks for by setting their limits
-  if {$round == 1} {
-    if {[info exists eco_trim_hold_margin]} {
-      trim_hold_cells $eco_trim_hold_margin $eco_trim_setup_margin
-    }
-    if {[info exists eco_load_slew_limit]} {
-      split_slow_loads $eco_load_slew_limit [expr {[info exists eco_load_pull] ? $eco_load_pull : 0.0}]
-    }
-    if {[info exists eco_clock_leaf_limit]} {
-      split_slow_clock_leaves $eco_clock_leaf_limit [expr {[info exists eco_clock_leaf_pull] ? $eco_clock_leaf_pull : 0.0}]
-    }
-  }
   if {$round == 1 || $slew_left || $cap_left} {
     repair repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   }
   if {$setup_left} {
     eco_setup_repair $eco_setup_margin
   }
-  if {[info exists eco_hold_setup_margin]} {
-    eco_repair_hold $eco_hold_margin $eco_hold_percent $eco_hold_setup_margin
-  } else {
-    repair_hold $eco_hold_margin $eco_hold_percent
-  }
+  repair_hold $eco_hold_margin $eco_hold_percent
 
   # Legalize only the new and resized cells. Moving any other cell would put
   # its pins under wires that are not torn up.
