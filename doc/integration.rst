@@ -112,12 +112,11 @@ utilization at the floorplan were measured on the placement trial of the
 second revision, built from the base's netlists of the slice of commit
 b16c6f6, the router of run 28 and the top (run record: Second revision,
 floorplan and placement trial). The base's utilization is that of the same
-netlists in the base's floorplans. Of the second revision's final
-databases the slice's (run 50: 114.648 x 43.2 um, SIGNOFF PASS in its whole
-sign-off run), the router's (run 62: 187.92 x 45.36 um, SIGNOFF FAIL on
-setup and slew) and the block's (run 64: 439.344 x 96.0 um) are built. The
-strip's width measured from the two final dies of the block is 22.656 um
-(``make check-kept-pins VARIANT=short``, run 64).
+netlists in the base's floorplans. The second revision's final databases
+are those of runs 85 (slice, 114.648 x 43.2 um), 86 (router, 187.92 x
+45.36 um) and 87 (block, 439.344 x 96.0 um); the strip's width measured
+from the two final dies of the block is 22.656 um (``make check-kept-pins
+VARIANT=short``, runs 84 and 87).
 
 Pins
 ----
@@ -208,62 +207,51 @@ through the partitions' own views, one corner in each session.
 Open items
 ----------
 
-The design is not signed off; release 1.0 is made from the best routed
-databases. Every item below stands open in the sign-off records with this
-figure, and applies to the base revision unless it says otherwise. The
-slice (run 40) and the router (run 39) give SIGNOFF PASS in whole sign-off
-runs; the top (run 45) passes every check of its whole run but the IR
-check, which is a fault of the analysis. Rebuilt from an empty build folder
-and judged by ``make signoff``, every level gives these figures again (runs
-67, 68 and 73). In the second revision the slice (run 50,
-SIGNOFF PASS), the router (run 62, SIGNOFF FAIL) and the top (run 64,
-SIGNOFF FAIL on the IR check and the router's level) have final databases,
-all with the base's logic kept.
+The design is not signed off. Every item below stands open in the sign-off
+records with this figure. Both revisions are built from the current logic:
+the base's slice, router and top in runs 82, 83 and 84, the second
+revision's in runs 85, 86 and 87. The base's slice and router and the
+second revision's slice give SIGNOFF PASS in whole sign-off runs; the base
+top passes every check of its whole run but the IR check, which is a fault
+of the analysis.
 
 ======================= =========================================================
 item                    figure
 ======================= =========================================================
-top IR drop             sign-off reads 3.73% on VDD and 2.99% on VSS, with each
-                        partition's current on one node at its centre (a fault
-                        of the analysis: the grid joins each slice through 184
-                        via arrays a supply); ``make check-ir-spread``, with
-                        the current spread over the partitions' M6 pin straps,
-                        reads 1.53% against 2.0% (run 45)
-flat timing             hold -0.6 ps at FF in shift on five tile inputs of
-                        ``u_slice1`` (runs 39, 40 and 45); setup and hold in
-                        func and setup in shift are met. The partitions'
-                        views hold one scalar arc for each input, so a slow
-                        edge at a partition pin reads optimistic at the top
-                        (84.6 ps on one router input at a 226 ps edge)
-second revision         the slice, placed with the base's chains, gives SIGNOFF
-                        PASS (run 50); the router routes clean and misses
-                        setup by 21.0 ps at SS on 18 ``rb_data`` inputs, the
-                        slew limit at 16 scan-enable pins (421 ps) and the
-                        clock slew limit at 7 pins (69.4 ps at TT) (run 62);
-                        the top routes clean on run 62's router views and
-                        fails its whole sign-off run on the IR check, read
-                        as in the base, and on the router's level alone
-                        (run 64: setup +11.0 ps, hold +0.4 ps); its final
-                        die keeps every kept pin
-current top             the base top of the current logic (``COUNT_ENABLE``
-                        without a reset, run 84) routes clean with setup
-                        +0.9 ps and hold +5.0 ps in its ECO, meets the slew
-                        limit and the skew check (93.5 ps against 94), and
-                        misses flat timing: setup by 28.8 ps at SS in func
-                        (``scan_in`` into scan inputs of ``u_slice3`` and
-                        ``u_router``) and hold by 10.7 ps at FF and 6.2 ps
-                        at SS in shift (``res_data`` into ``u_router``),
-                        each port's delay counted from a partition's
-                        register near the flat design's mean clock arrival;
-                        the second revision's top of the current logic has
-                        not been built to GDS
-short flat timing       second revision: setup -7.2 ps at SS in func (TNS
-                        -38.4 ps) on 10 clock-gate enables of ``u_slice2``'s tile output,
-                        fed by ``tile2_st_ready`` (run 74); the other modes
-                        and corners are met
-second revision bumps   the last VSS pad meets one M9 strap of its group
-                        (see Power); sign-off reads 2.44% on VDD and 2.83%
-                        on VSS with each partition's current on one node,
-                        and ``make check-ir-spread VARIANT=short`` reads
-                        1.28% (run 64)
+top IR drop             sign-off puts each partition's current on one node at
+                        its centre (a fault of the analysis: the grid joins
+                        each slice through 184 via arrays a supply) and reads
+                        3.73% on VDD and 2.99% on VSS in the base (run 84),
+                        2.44% on VDD and 2.83% on VSS in the second revision (run 87);
+                        ``make check-ir-spread``, with the current spread over
+                        the partitions' M6 pin straps, reads 1.532% and
+                        1.279% against 2.0%
+flat timing             base (run 84): setup -28.8 ps at SS in func from
+                        ``scan_in`` ports into scan inputs of ``u_slice3``
+                        and ``u_router``; hold -10.7 ps at FF and -6.2 ps at
+                        SS in shift from ``res_data`` into ``u_router``.
+                        Each such port's delay counts from the register
+                        nearest the mean clock arrival of all flops of the
+                        flat design, which lies in a partition, while the
+                        top's own timing counts it from the top's
+                        registers, whose mean comes earlier. Second
+                        revision (run 87): setup -2.5 ps at SS in func
+                        inside the router, hold -4.2 ps at FF (the top's own
+                        18 hold misses, below) and -4.9 ps at SS in shift
+                        (``scan_in[56]``)
+second revision router  misses setup by 21.0 ps at SS on 18 ``rb_data``
+                        inputs, the slew limit at 16 scan-enable pins
+                        (421 ps against 320 ps) and the clock slew limit at
+                        7 pins (69.4 ps at TT against 60 ps) (run 86); three
+                        ECOs left routing violations or the same misses. The
+                        second revision's top fails its ``levels`` check
+                        with it
+second revision top     routes with 13 violations (two shorts) and misses
+                        hold by 4.2 ps at FF and 8.1 ps at SS (``intake_desc``
+                        into the quad queue's register file, and
+                        ``scan_in[56]``); its ECO round left 333 violations
+                        and was dropped, so the routed database is final
+                        (run 87); sign-off: SIGNOFF FAIL on routing, LVS (two shorts to VSS on
+                        M3), IR, hold, clock slew (87.4 ps at TT at two flops)
+                        and the router's level
 ======================= =========================================================

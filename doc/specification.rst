@@ -432,9 +432,9 @@ channel keeps its base width (8.06 um beside the centre column, 3.60 um
 between the slices). The utilizations and
 outlines are those of the placement trial of the second revision, made from
 the base's netlists. The slice's, the router's and the block's final dies of
-the second revision (runs 50, 62 and 64) are the ones in the table, and the
+the second revision (runs 85, 86 and 87) are the ones in the table, and the
 strip measured between the two revisions' final dies of the block is
-22.656 um (run 64).
+22.656 um (runs 84 and 87).
 The base reserved up to 14 um of narrowing for its kept pins, the plan's
 figure for slices of 154 um.
 

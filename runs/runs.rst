@@ -966,3 +966,36 @@ run. The records explain each run.
      - 0 routing (drc and lvs pass)
      - 20,883 cells
      - Top ECO: register-file clock feed, stronger leaf and drivers
+   * - 85
+     - sru_slice short
+     - 8632e92
+     - placement to GDS, whole sign-off: SIGNOFF PASS, 29 checks; run 78's figures again
+     - +10.5
+     - 0.0
+     - +8.0
+     - 0
+     - 0 routing (drc and lvs pass)
+     - 10,568 cells
+     - Second revision of the current logic
+   * - 86
+     - sru_router short
+     - 8632e92
+     - placement to GDS, whole sign-off: SIGNOFF FAIL on slack, clocks and electrical; run 79's figures again
+     - -21.0
+     - 
+     - +3.7
+     - 0
+     - 0 routing
+     - 30,170 cells
+     - Second revision of the current logic
+   * - 87
+     - sru short
+     - 8632e92
+     - placement to GDS (route and ECO at 13 threads; the ECO's round left 333 violations and was dropped), whole sign-off: SIGNOFF FAIL, 24 checks passed, failed: routing, ir, lvs, slack, clocks, levels; own checks: flat timing fails, kept pins, clock skew and the rest pass
+     - +4.6
+     - 0.0
+     - -4.2
+     - 0
+     - 13 routing
+     - 20,432 cells
+     - Second revision of the current logic

@@ -22,19 +22,19 @@ sru-short,bench_free_quad_latency,9
 sru-short,bench_quads_per_kcycle,1000
 sru-short,bench_window_end_ns,4252
 sru-short,bench_window_start_ns,480
-sru-short,cell_area_um2,3105.79
+sru-short,cell_area_um2,3061.79
 sru-short,core_area_um2,40959.8
 sru-short,die_area_um2,42177
-sru-short,excepted_endpoints,6547
+sru-short,excepted_endpoints,6545
 sru-short,exceptions,17
-sru-short,hold_slack_ns,0.000429
+sru-short,hold_slack_ns,-0.0101
 sru-short,max_delays_ns,12.829
 sru-short,period_ns,0.943
-sru-short,power_mw,212.764
-sru-short,setup_slack_ns,0.010953
-sru-short,synth_cells,15578
+sru-short,power_mw,212.782
+sru-short,setup_slack_ns,0.004604
+sru-short,synth_cells,15439
 sru-short,timed_endpoints,19529
-sru-short,wire_length_um,334477
+sru-short,wire_length_um,337028
 sru_router-base,bench_cycles,5760
 sru_router-base,bench_free_quad_latency,9
 sru_router-base,bench_quads_per_kcycle,1000
