@@ -222,7 +222,8 @@ top IR drop             sign-off puts each partition's current on one node at
                         its centre (a fault of the analysis: the grid joins
                         each slice through 184 via arrays a supply) and reads
                         3.73% on VDD and 2.99% on VSS in the base (run 84),
-                        2.44% on VDD and 2.83% on VSS in the second revision (run 87);
+                        2.44% on VDD and 2.83% on VSS in the second
+                        revision (run 87);
                         ``make check-ir-spread``, with the current spread over
                         the partitions' M6 pin straps, reads 1.532% and
                         1.279% against 2.0%
@@ -251,7 +252,7 @@ second revision top     routes with 13 violations (two shorts) and misses
                         into the quad queue's register file, and
                         ``scan_in[56]``); its ECO round left 333 violations
                         and was dropped, so the routed database is final
-                        (run 87); sign-off: SIGNOFF FAIL on routing, LVS (two shorts to VSS on
-                        M3), IR, hold, clock slew (87.4 ps at TT at two flops)
-                        and the router's level
+                        (run 87); sign-off: SIGNOFF FAIL on routing, LVS
+                        (two shorts to VSS on M3), IR, hold, clock slew
+                        (87.4 ps at TT at two flops) and the router's level
 ======================= =========================================================
